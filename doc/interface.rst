@@ -1,0 +1,400 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst    Ports, registers and visible behaviour of frm
+.. ---------------------------------------------------------------------------
+
+==============================
+Sagamore-FRM interface
+==============================
+
+1. Overview
+===========
+
+``frm_top`` receives Interlaken packet-mode traffic as eight 64-bit blocks per
+``clk_core`` cycle, removes idle and control blocks, checks the CRC-24 of every
+burst, stores whole packets and delivers the good ones in input order as a
+stream of sixteen 64-bit segments per ``clk_fab`` cycle. A 32-bit AHB-Lite
+slave gives per-channel statistics. This document states what is seen at the
+ports and in the registers. The parameter ``STAT_CHANNELS`` (8 to 24) sets the
+number of channels with counters of their own.
+
+2. Ports
+========
+
+The block has the ports below. Bit 0 of every bus is the least significant.
+Lane ``i`` of the input is ``rx_data[64*i+63:64*i]`` and segment ``s`` of the
+output is ``fab_data[64*s+63:64*s]``, with ``fab_empty[3*s+2:3*s]`` and
+``fab_chan[8*s+7:8*s]``. Lane 0 and segment 0 are first in time.
+
+=================  ====  =====  ==========  =============================================
+Port               Dir   Width  Clock       Function
+=================  ====  =====  ==========  =============================================
+``clk_core``       in    1                  datapath clock, 1.0 GHz
+``clk_fab``        in    1                  fabric clock, 500 MHz, rising edges aligned
+                                            with every second ``clk_core`` rising edge
+``rst_core_n``     in    1      async       core reset, active low
+``rst_fab_n``      in    1      async       fabric reset, active low
+``rx_valid``       in    1      clk_core    all eight lanes hold a block
+``rx_data``        in    512    clk_core    eight blocks
+``rx_ctrl``        in    8      clk_core    lane ``i`` holds a control word
+``fab_ready``      in    1      clk_fab     the fabric takes the output word
+``fab_valid``      out   16     clk_fab     segment holds packet data
+``fab_data``       out   1024   clk_fab     sixteen segments
+``fab_sop``        out   16     clk_fab     first segment of a packet
+``fab_eop``        out   16     clk_fab     last segment of a packet
+``fab_err``        out   16     clk_fab     packet closed by a core reset
+``fab_empty``      out   48     clk_fab     unused bytes of a last segment
+``fab_chan``       out   128    clk_fab     channel of the segment's packet
+``ahb_hsel``       in    1      clk_fab     AHB-Lite slave select
+``ahb_haddr``      in    12     clk_fab     byte address
+``ahb_htrans``     in    2      clk_fab     transfer type
+``ahb_hwrite``     in    1      clk_fab     write
+``ahb_hsize``      in    3      clk_fab     not used, every access is a word access
+``ahb_hburst``     in    3      clk_fab     not used
+``ahb_hprot``      in    4      clk_fab     not used
+``ahb_hmastlock``  in    1      clk_fab     not used
+``ahb_hready``     in    1      clk_fab     bus ready
+``ahb_hwdata``     in    32     clk_fab     write data
+``ahb_hrdata``     out   32     clk_fab     read data
+``ahb_hreadyout``  out   1      clk_fab     slave ready
+``ahb_hresp``      out   1      clk_fab     1 for ERROR
+``scan_clk``       in    1                  tester clock in shift, 100 MHz
+``test_mode``      in    1      static      0 in functional operation
+``scan_en``        in    1      static      0 in functional operation
+``scan_in``        in    16     scan_clk    scan chain inputs
+``scan_out``       out   16     scan_clk    scan chain outputs, low in functional mode
+=================  ====  =====  ==========  =============================================
+
+The pins sit on the south edge in this order from the west end: ``rx_valid``,
+then for each lane ``i`` from 0 to 7 ``rx_data`` of that lane and
+``rx_ctrl[i]``, then the clocks and resets, then ``fab_ready`` and for each
+segment from 0 to 15 its data, ``fab_valid``, ``fab_sop``, ``fab_eop``,
+``fab_err``, ``fab_empty`` and ``fab_chan``, then the AHB-Lite ports and the
+test ports.
+
+3. Input lanes
+==============
+
+3.1 Blocks
+----------
+
+In a ``clk_core`` cycle with ``rx_valid`` high the block takes eight blocks.
+In a cycle with ``rx_valid`` low it takes none, and the cycle is invisible to
+decoding: packets, CRC spans and bursts continue across it. A lane with
+``rx_ctrl[i]`` low is a data block. A lane with ``rx_ctrl[i]`` high is a
+control word.
+
+3.2 Control words
+-----------------
+
+The control word fields follow the burst and idle control words of the
+Interlaken Protocol Definition, Revision 1.2. The fields that the block uses
+are listed below. All other bits, bit 63 among them, are ignored.
+
+=========  ===========  ===========================================================
+Bits       Field        Meaning
+=========  ===========  ===========================================================
+62         type         1 burst control word, 0 idle control word
+61         sop          start of packet (burst control word only)
+60:57      eop_format   ``0000`` no end of packet, ``0001`` end of packet with error,
+                        ``1nnn`` end of packet with ``nnn`` valid bytes in the last
+                        data block (``000`` means eight), ``0010`` to ``0111`` reserved
+39:32      channel      channel of the burst that follows (burst control word only)
+23:0       crc24        CRC-24 of the span that this word closes
+=========  ===========  ===========================================================
+
+3.3 CRC-24
+----------
+
+Every control word closes a span and carries its CRC. The span is the data
+blocks taken since the previous control word, followed by the control word
+itself with bits 23:0 taken as zero. After a core reset the first span starts
+with the first block taken.
+
+The generator polynomial is x^24 + x^21 + x^20 + x^17 + x^15 + x^11 + x^9 +
+x^8 + x^6 + x^5 + x + 1 (``0x328B63``). The register is set to ``0xFFFFFF`` at
+the start of each span. Blocks enter in time order, lane 0 first, and each
+block enters from bit 63 down to bit 0. For each bit ``b`` the register
+shifts left by one and, when ``b`` differs from the bit shifted out of bit 23,
+is XORed with ``0x328B63``. After the last bit the register is inverted. The
+control word passes when the result equals its bits 23:0, and has a CRC error
+otherwise.
+
+The span of an idle control word that follows another control word holds that
+word alone.
+
+3.4 Packet state
+----------------
+
+A packet is open from its SOP to its end. The control words of a cycle act in
+lane order, and each acts in the order CRC, end, start. The rules below give
+the result of every control word for each packet state.
+
+===================================  ================================  ===============================================
+Word                                 No packet open                    Packet open
+===================================  ================================  ===============================================
+any control word, CRC error          counted in ``CRC_ERRORS``         the open packet is errored
+EOP (format ``0001`` or ``1nnn``)    protocol error                    the packet ends; errored for format ``0001``
+reserved ``eop_format``              protocol error                    protocol error; the packet ends errored
+burst word with SOP                  a packet opens on ``channel``;    the open packet ends errored (protocol error),
+                                     errored if this word's CRC fails  then a packet opens as in the left column
+burst word without SOP, same         protocol error                    none
+channel as the open packet
+burst word without SOP, other        protocol error                    protocol error; the packet ends errored and
+channel                                                                no packet is open after the word
+idle word without EOP                none                              none
+data block                           protocol error; the block is      the block belongs to the packet
+                                     removed
+===================================  ================================  ===============================================
+
+A burst word with both an EOP and an SOP ends the open packet first and then
+opens the next one. A CRC error on such a word marks both packets errored,
+since the CRC cannot show whether the closed burst or the word itself was
+corrupted. A CRC error on a burst word with SOP marks the new packet errored
+for the same reason, so that a corrupted channel field never delivers a
+packet to the wrong channel.
+
+The packet length is the number of its data blocks times eight, less the
+unused bytes of the last block. A packet of fewer than 64 bytes is a runt.
+A packet that opens and closes within one input cycle holds at most seven
+data blocks, so it is always a runt. Its data blocks are removed before
+compaction, and it is counted in ``RUNT_DROPS`` and in no channel counter.
+
+Every lane that shows a protocol error in the table adds one to
+``PROTO_ERRORS``.
+
+4. Packet buffer
+================
+
+Each packet that spans more than one input cycle is written to a 32 KB buffer
+of 256 words of sixteen segments. Each data block becomes one segment. A
+packet ends in one of these ways:
+
+==============================================  ===========================================================
+Case                                            Outcome
+==============================================  ===========================================================
+good packet of 64 bytes or more                 committed, delivered, counted in ``PKTS`` and ``BYTES``
+errored packet of 64 bytes or more              committed with its error bit, never delivered, counted in
+                                                ``ERRS``
+runt, errored or not                            removed from the buffer, counted in ``ERRS``
+packet that finds the buffer full               removed from the buffer, counted in ``ERRS`` and
+                                                ``OVERFLOW_DROPS``
+==============================================  ===========================================================
+
+A packet finds the buffer full when the writer needs a word that the reader
+has not yet freed. The rest of that packet is discarded and the part already
+stored is removed. A packet that starts while the buffer is full is
+discarded whole. A stored packet is never delivered in part, and every
+delivered packet is the packet that was received, in full.
+
+The time from the cycle in which an EOP word is in the input register to the
+clock edge that commits its descriptor is at most 10 ``clk_core`` cycles. The
+largest value seen since the last clear is readable in ``COMMIT_LATENCY``.
+The input register is the first register behind the ``rx_`` pins, so an EOP
+word driven in the cycle that ends at rising edge ``n`` is in the input
+register from edge ``n``, and a descriptor committed at edge ``m`` counts
+``m - n`` cycles.
+
+5. Output stream
+================
+
+5.1 Transfers
+-------------
+
+An output word is offered when any bit of ``fab_valid`` is high, and is taken
+at a rising ``clk_fab`` edge with ``fab_ready`` high. An offered word stays
+unchanged until it is taken. ``fab_ready`` may change in any cycle and may be
+high while no word is offered.
+
+Segments carry packet data in order: segment 0 before segment 15, and a word
+before the next word. A segment with ``fab_valid`` low carries nothing, and
+its other outputs have no meaning. Valid segments need not be contiguous.
+
+5.2 Segment marks
+-----------------
+
+Each valid segment carries the marks below.
+
+=============  ================================================================
+Output         Meaning in a valid segment
+=============  ================================================================
+``fab_sop``    the first segment of a packet
+``fab_eop``    the last segment of a packet
+``fab_empty``  in a last segment, the unused bytes at its low end, 0 to 7
+``fab_chan``   the channel of the packet, 0 to 255
+``fab_err``    the packet was cut short by a core reset (section 7)
+=============  ================================================================
+
+Within a segment the first byte in time is bits 63:56. ``fab_empty`` counts
+unused bytes from bit 0 upwards, so a last block with three valid bytes has
+``fab_empty`` 5 and its data in bits 63:40.
+
+Every channel from 0 to 255 is delivered. Good packets leave in the order in
+which their EOP words arrived, whatever their channels.
+
+5.3 Rate
+--------
+
+The block takes eight blocks in every ``clk_core`` cycle with any mix of data,
+idle and control words, including back-to-back 64-byte packets. While
+``fab_ready`` is high it delivers sixteen valid segments in every ``clk_fab``
+cycle for as long as the buffer holds committed good packets whose segments
+fill the words.
+
+6. Registers
+============
+
+6.1 Access
+----------
+
+The AHB-Lite slave takes single and burst transfers of any ``ahb_htrans``
+NONSEQ or SEQ type, and treats every access as a 32-bit word access at the
+word address ``ahb_haddr[11:2]``. Reads of an unmapped address return 0 and
+writes to any address but ``CONTROL`` are ignored, both with an OKAY response.
+A read of a counter takes wait states and ends within 8 ``clk_fab`` cycles of
+its address phase. Other registers respond without wait states. An ERROR
+response takes two cycles, as AHB-Lite requires.
+
+6.2 Register map
+----------------
+
+The block-wide registers sit at the bottom of the map.
+
+=========  ===================  ====  ============================================================
+Offset     Name                 Type  Function
+=========  ===================  ====  ============================================================
+``0x000``  ``ID``               RO    ``0x46524D01``
+``0x004``  ``CONFIG``           RO    bits 7:0 ``STAT_CHANNELS``
+``0x008``  ``CONTROL``          WO    write 1 to bit 0 to clear every counter; reads 0
+``0x00C``  ``STATUS``           RO    bit 0: the core is out of reset
+``0x010``  ``CRC_ERRORS``       RC    control words with a CRC error
+``0x014``  ``PROTO_ERRORS``     RC    lanes with a protocol error
+``0x018``  ``RUNT_DROPS``       RC    packets that opened and closed within one input cycle
+``0x01C``  ``OVERFLOW_DROPS``   RC    packets removed because the buffer was full
+``0x020``  ``COMMIT_LATENCY``   RC    largest EOP-to-commit time in ``clk_core`` cycles
+=========  ===================  ====  ============================================================
+
+Each channel ``c`` below ``STAT_CHANNELS`` has its own set of counters at
+offset ``0x100 + 16*c``. The set at ``c = STAT_CHANNELS`` is shared by all
+channels from ``STAT_CHANNELS`` to 255.
+
+==========  ============  ====  ======================================================
+Offset      Name          Type  Function
+==========  ============  ====  ======================================================
+``+0x0``    ``PKTS``      RC    good packets committed
+``+0x4``    ``BYTES_LO``  RC    bits 31:0 of the byte count of those packets
+``+0x8``    ``BYTES_HI``  RC    bits 47:32 of the byte count, as latched (section 8.2)
+``+0xC``    ``ERRS``      RC    packets stored and then dropped
+==========  ============  ====  ======================================================
+
+RO is read-only. RC is a read-only counter that only ``CONTROL`` or a core
+reset clears. Every counter but ``COMMIT_LATENCY`` wraps to zero.
+``COMMIT_LATENCY`` keeps the largest value.
+
+7. Resets
+=========
+
+7.1 Core reset
+--------------
+
+``rst_core_n`` is asynchronous and is synchronized inside the block. Its
+assertion and release take effect two ``clk_core`` cycles later. A core reset
+alone has these effects:
+
+- every block on ``rx_`` is ignored while it lasts;
+- the packet state, the buffer, the descriptors and every counter are cleared,
+  and every packet stored or in transfer is lost;
+- an offered output word stays unchanged until it is taken, and the words
+  behind it are discarded;
+- a packet that was open on the output, its SOP delivered but not its EOP, is
+  closed by one more word whose segment 0 is the only valid segment, with
+  ``fab_eop`` and ``fab_err`` high, ``fab_chan`` the packet's channel,
+  ``fab_empty`` 0 and data 0;
+- AHB-Lite accesses to ``0x010`` and above end with an ERROR response, and
+  ``STATUS`` bit 0 reads 0;
+- the fabric side keeps running.
+
+The input register takes blocks from the first cycle after the reset ends.
+Data blocks that arrive then without an SOP are protocol errors, so a packet
+cut by the reset is never stored.
+
+7.2 Fabric reset
+----------------
+
+``rst_fab_n`` is asynchronous and is synchronized inside the block. Its
+assertion and release take effect two ``clk_fab`` cycles later. A fabric
+reset alone has these effects:
+
+- ``fab_valid`` is low while it lasts;
+- every packet with a segment read from the buffer and not yet taken at the
+  output is lost, and so is the rest of a packet that the output had begun;
+  delivery resumes with the first packet of which no segment had been read;
+- ``ahb_hreadyout`` is low while it lasts, so a data phase in progress waits,
+  and a transfer whose address phase was taken in that time is not lost; after
+  the release each such transfer ends with a two-cycle ERROR response;
+- the core keeps receiving; packets that arrive while the output cannot drain
+  fill the buffer and may overflow.
+
+A word may be offered and a transfer accepted in the first ``clk_fab`` cycle
+after the reset ends.
+
+7.3 Both resets
+---------------
+
+At power-up both resets must be asserted together for at least 8 ``clk_fab``
+cycles, while both clocks run. Every output is then defined: ``fab_valid``
+low, ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``scan_out`` low. A single
+reset must also last at least 8 ``clk_fab`` cycles.
+
+8. Shared resources
+===================
+
+This section gives the outcome wherever two requests meet on one register or
+resource, or states that their order is free.
+
+8.1 Counter update and AHB-Lite access
+--------------------------------------
+
+The counters live in the ``clk_core`` domain. A read takes its value in one
+``clk_core`` cycle within the wait states. An update in that cycle may or may
+not be included: the order is free. A clear in the same cycle as an update
+leaves the counter at the update's increment, so no event after the clear is
+lost. A clear that is written while a counter read is in its wait states may
+take effect before or after the read's sample: the order is free.
+
+8.2 48-bit byte counters
+------------------------
+
+Reading ``BYTES_LO`` of any channel returns bits 31:0 and latches bits 47:32
+of the same count into one holding register. Reading ``BYTES_HI`` of any
+channel returns that holding register. A 48-bit value is therefore read low
+word first, then high word, with no other ``BYTES_LO`` read in between. At the
+full input rate of 64 GB/s the low word wraps about every 67 ms and the whole
+counter about every 73 minutes. A ``PKTS`` counter wraps after about 4.8 s at
+the highest packet rate.
+
+8.3 Writer and reader on one word
+---------------------------------
+
+A word may hold the end of one packet and the start of the next, and may be
+read while it is still being written. The reader delivers only segments of
+committed packets. A word read while some of its segments were not yet
+committed is read again, and only the segments not delivered before are then
+valid. Delivered segments are therefore never repeated, and order is kept.
+
+8.4 Traffic around resets
+-------------------------
+
+The first word after a core reset that opens a packet starts normal
+operation. Packets whose EOP arrives in the cycles while the reset is taking
+effect may or may not be stored: the order of the reset and those packets is
+free, but every packet is delivered whole or not at all. The same holds for
+output words and AHB-Lite transfers around a fabric reset, apart from the
+rules of section 7.2.
+
+9. Test mode
+============
+
+With ``test_mode`` high, ``scan_clk`` drives both clock trees, the
+synchronized resets are held inactive, and ``scan_en`` high shifts the 16 scan
+chains from ``scan_in`` to ``scan_out``. Functional operation needs
+``test_mode`` and ``scan_en`` low.
