@@ -88,7 +88,8 @@ control word.
 
 The control word fields follow the burst and idle control words of the
 Interlaken Protocol Definition, Revision 1.2. The fields that the block uses
-are listed below. All other bits, bit 63 among them, are ignored.
+are listed below. Decoding ignores all other bits, bit 63 among them, but
+every bit of the word except bits 23:0 enters the CRC.
 
 =========  ===========  ===========================================================
 Bits       Field        Meaning
@@ -106,8 +107,8 @@ Bits       Field        Meaning
 ----------
 
 Every control word closes a span and carries its CRC. The span is the data
-blocks taken since the previous control word, followed by the control word
-itself with bits 23:0 taken as zero. After a core reset the first span starts
+blocks taken since the previous control word, whether they are kept or
+removed, followed by the control word itself with bits 23:0 taken as zero. After a core reset the first span starts
 with the first block taken.
 
 The generator polynomial is x^24 + x^21 + x^20 + x^17 + x^15 + x^11 + x^9 +
@@ -132,7 +133,7 @@ the result of every control word for each packet state.
 ===================================  ================================  ===============================================
 Word                                 No packet open                    Packet open
 ===================================  ================================  ===============================================
-any control word, CRC error          counted in ``CRC_ERRORS``         the open packet is errored
+any control word, CRC error          none                              the open packet is errored
 EOP (format ``0001`` or ``1nnn``)    protocol error                    the packet ends; errored for format ``0001``
 reserved ``eop_format``              protocol error                    protocol error; the packet ends errored
 burst word with SOP                  a packet opens on ``channel``;    the open packet ends errored (protocol error),
@@ -146,16 +147,24 @@ data block                           protocol error; the block is      the block
                                      removed
 ===================================  ================================  ===============================================
 
-A burst word with both an EOP and an SOP ends the open packet first and then
-opens the next one. A CRC error on such a word marks both packets errored,
+Every control word with a CRC error adds one to ``CRC_ERRORS``, whatever the
+packet state. A burst word with both an EOP and an SOP ends the open packet
+first and then opens the next one. A burst word with an EOP and no SOP ends
+the packet and then counts as a protocol error, since it starts a burst with
+no packet open. A CRC error on such a word marks both packets errored,
 since the CRC cannot show whether the closed burst or the word itself was
 corrupted. A CRC error on a burst word with SOP marks the new packet errored
 for the same reason, so that a corrupted channel field never delivers a
 packet to the wrong channel.
 
 The packet length is the number of its data blocks times eight, less the
-unused bytes of the last block. A packet of fewer than 64 bytes is a runt.
-A packet that opens and closes within one input cycle holds at most seven
+unused bytes of the last block. A packet that ends errored without a byte
+count (EOP with error, a cut-off) counts eight bytes for every block. A packet
+of fewer than 64 bytes is a runt. A packet is counted on the channel that its
+SOP word gave, even when a CRC error shows that field may be corrupted.
+
+An input cycle is a ``clk_core`` cycle with ``rx_valid`` high. A packet that
+opens and closes within one input cycle holds at most seven
 data blocks, so it is always a runt. Its data blocks are removed before
 compaction, and it is counted in ``RUNT_DROPS`` and in no channel counter.
 
@@ -208,6 +217,8 @@ high while no word is offered.
 Segments carry packet data in order: segment 0 before segment 15, and a word
 before the next word. A segment with ``fab_valid`` low carries nothing, and
 its other outputs have no meaning. Valid segments need not be contiguous.
+``fab_empty`` has a meaning only where ``fab_eop`` is high, and the unused
+bytes of a last segment have no meaning.
 
 5.2 Segment marks
 -----------------
@@ -248,7 +259,8 @@ fill the words.
 
 The AHB-Lite slave takes single and burst transfers of any ``ahb_htrans``
 NONSEQ or SEQ type, and treats every access as a 32-bit word access at the
-word address ``ahb_haddr[11:2]``. Reads of an unmapped address return 0 and
+word address ``ahb_haddr[11:2]``. Reads of an unmapped address, the counter
+sets above ``STAT_CHANNELS`` among them, return 0 and
 writes to any address but ``CONTROL`` are ignored, both with an OKAY response.
 A read of a counter takes wait states and ends within 8 ``clk_fab`` cycles of
 its address phase. Other registers respond without wait states. An ERROR
@@ -265,12 +277,12 @@ Offset     Name                 Type  Function
 ``0x000``  ``ID``               RO    ``0x46524D01``
 ``0x004``  ``CONFIG``           RO    bits 7:0 ``STAT_CHANNELS``
 ``0x008``  ``CONTROL``          WO    write 1 to bit 0 to clear every counter; reads 0
-``0x00C``  ``STATUS``           RO    bit 0: the core is out of reset
-``0x010``  ``CRC_ERRORS``       RC    control words with a CRC error
-``0x014``  ``PROTO_ERRORS``     RC    lanes with a protocol error
-``0x018``  ``RUNT_DROPS``       RC    packets that opened and closed within one input cycle
-``0x01C``  ``OVERFLOW_DROPS``   RC    packets removed because the buffer was full
-``0x020``  ``COMMIT_LATENCY``   RC    largest EOP-to-commit time in ``clk_core`` cycles
+``0x00C``  ``STATUS``           RO    bit 0: the core is out of reset; other bits 0
+``0x010``  ``CRC_ERRORS``       CNT   control words with a CRC error
+``0x014``  ``PROTO_ERRORS``     CNT   lanes with a protocol error
+``0x018``  ``RUNT_DROPS``       CNT   packets that opened and closed within one input cycle
+``0x01C``  ``OVERFLOW_DROPS``   CNT   packets removed because the buffer was full
+``0x020``  ``COMMIT_LATENCY``   CNT   largest EOP-to-commit time in ``clk_core`` cycles
 =========  ===================  ====  ============================================================
 
 Each channel ``c`` below ``STAT_CHANNELS`` has its own set of counters at
@@ -280,13 +292,13 @@ channels from ``STAT_CHANNELS`` to 255.
 ==========  ============  ====  ======================================================
 Offset      Name          Type  Function
 ==========  ============  ====  ======================================================
-``+0x0``    ``PKTS``      RC    good packets committed
-``+0x4``    ``BYTES_LO``  RC    bits 31:0 of the byte count of those packets
-``+0x8``    ``BYTES_HI``  RC    bits 47:32 of the byte count, as latched (section 8.2)
-``+0xC``    ``ERRS``      RC    packets stored and then dropped
+``+0x0``    ``PKTS``      CNT   good packets committed
+``+0x4``    ``BYTES_LO``  CNT   bits 31:0 of the byte count of those packets
+``+0x8``    ``BYTES_HI``  CNT   bits 47:32 of the byte count, as latched (section 8.2)
+``+0xC``    ``ERRS``      CNT   packets stored and then dropped
 ==========  ============  ====  ======================================================
 
-RO is read-only. RC is a read-only counter that only ``CONTROL`` or a core
+RO is read-only. CNT is a read-only counter that only ``CONTROL`` or a core
 reset clears. Every counter but ``COMMIT_LATENCY`` wraps to zero.
 ``COMMIT_LATENCY`` keeps the largest value.
 
