@@ -149,9 +149,9 @@ data block                           protocol error; the block is      the block
 
 Every control word with a CRC error adds one to ``CRC_ERRORS``, whatever the
 packet state. A burst word with both an EOP and an SOP ends the open packet
-first and then opens the next one. A burst word with an EOP and no SOP ends
-the packet and then counts as a protocol error, since it starts a burst with
-no packet open. A CRC error on such a word marks both packets errored,
+first and then opens the next one. A burst word with an EOP and no SOP only
+ends the packet, and its channel is not checked. The two rows for burst
+words without SOP apply only to words without an EOP. A CRC error on such a word marks both packets errored,
 since the CRC cannot show whether the closed burst or the word itself was
 corrupted. A CRC error on a burst word with SOP marks the new packet errored
 for the same reason, so that a corrupted channel field never delivers a

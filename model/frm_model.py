@@ -215,7 +215,7 @@ class FramerModel:
                 protocol_error = True
                 self.end(True, 8)
             self.packet = Packet(channel, self.input_cycle, crc_bad)
-        elif burst:
+        elif burst and eop_format == FORMAT_NONE:
             if self.packet is None:
                 protocol_error = True
             elif channel != self.packet.channel:
@@ -540,7 +540,7 @@ HAND_CASES = [
 
     ("burst word with EOP and without SOP",
      "S3 a a a a a a a | a E8B3 z I I I I I",
-     "a:3:64", {"PROTO": 2, "PKTS3": 1, "BYTES3": 64}),
+     "a:3:64", {"PROTO": 1, "PKTS3": 1, "BYTES3": 64}),
 
     ("idle word with CRC error and no packet open",
      "I! I I I I I I I",
