@@ -1,0 +1,32 @@
+// ---------------------------------------------------------------------------
+// fakeram_256x64.sv    Behavioural model of the 256x64 SRAM macro
+// ---------------------------------------------------------------------------
+
+// A write replaces the word, where the kit's model ORs it into the old
+// contents. The read output is unknown after every cycle without a read.
+module fakeram_256x64 (
+    input  logic         clk,
+    input  logic         ce_in,
+    input  logic         we_in,
+    input  logic [7:0]   addr_in,
+    input  logic [63:0]  wd_in,
+    output logic [63:0]  rd_out
+);
+
+    logic [63:0]  memory [256];
+
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (ce_in && !we_in) begin
+            rd_out <= memory[addr_in];
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule
