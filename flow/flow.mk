@@ -10,7 +10,7 @@ BUILD         ?= build/frm
 RTL_FILE_LIST ?= rtl/files.f
 FLOW_SDC      ?= constraints/frm_func.sdc
 SDC_HELPERS   ?= /opt/signoff
-STAT_CHANNELS ?= 16
+STAT_CHANNELS ?= 8
 NUM_CORES     ?= 4
 
 BUILD_DIR     := $(abspath $(BUILD))

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module frm_top #(
-    parameter int STAT_CHANNELS = 16
+    parameter int STAT_CHANNELS = 8
 ) (
     input  logic          rx_valid,
     input  logic [511:0]  rx_data,
