@@ -1,0 +1,25 @@
+# ---------------------------------------------------------------------------
+# floorplan.mk    Floorplan and scan target checks
+# ---------------------------------------------------------------------------
+
+PYTHON           ?= python3
+FLOORPLAN_DEF    ?= build/frm/results/asap7/frm/base/3_place.def
+FLOORPLAN_CHAINS ?= build/frm/reports/asap7/frm/base/scan_chains.txt
+FLOORPLAN_BAD    := tests/cases/floorplan_bad
+
+.PHONY: check-floorplan check-floorplan-bad
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk --chains $(FLOORPLAN_CHAINS)
+
+# The bad case must fail, and on the items that it breaks.
+check-floorplan-bad:
+	@mkdir -p build/checks
+	! $(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/frm_top.def \
+	    --config $(FLOORPLAN_BAD)/config.mk --chains $(FLOORPLAN_BAD)/scan_chains.txt > build/checks/floorplan_bad.txt
+	@cat build/checks/floorplan_bad.txt
+	@for item in utilization/setting keepouts/setting pins/south_edge pins/layers macros/upright \
+	             macros/mirrored_pairs scan/one_tree scan/report scan/every_flop layers/setting layers/wires; do \
+	    grep -q "^FAIL $$item:" build/checks/floorplan_bad.txt || { echo "missed: $$item"; exit 1; }; \
+	done
+	@echo "bad floorplan case failed as expected"
