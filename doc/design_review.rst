@@ -1,0 +1,141 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst    Review findings and the tests that cover them
+.. ---------------------------------------------------------------------------
+
+=============================
+Sagamore-FRM design review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed against the statement of work by working concrete
+cases through it. Each finding below was shown with a failing case, and the
+plan was changed. The table gives the case, its severity, the fix and the
+test or run that covers it. Test names are runs of the top-level testbench
+(``+test=NAME``) unless another check is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back 65 or 72-byte packets end in two words; with one write
+       address per slot, and two commits in different descriptor words, the
+       EOP-to-commit time reached 11 to 14 cycles.
+     - high
+     - Each data SRAM has its own write row. The descriptor tail is a flop
+       queue that the reader sees, and a packet commits in the slot that
+       writes its last row.
+     - ``mixed`` and ``workload``; the commit-latency assertion in the packer
+       on every packet; ``FIGURE eop_commit_cycles_max``
+   * - R2
+     - 512 stretched one-block runts, each committed with a drop bit, use up
+       all descriptor entries in 32 words.
+     - high
+     - Only packets of 8 or more segments get a descriptor. Runts, short
+       cut-offs and overflowing packets are rewound to their first segment.
+     - ``errors`` (runt storm with gaps), ``overflow``; buffer pipeline model
+   * - R3
+     - Data blocks outside a packet (after an EOP, or after a core reset in
+       mid-packet) were stored and delivered in front of the next packet.
+     - high
+     - Lane decode keeps data only while an admitted packet is open.
+     - ``errors`` (data outside a packet), ``core_reset``
+   * - R4
+     - Packets on channels at or above ``STAT_CHANNELS`` were dropped.
+     - high
+     - Every channel is delivered with its 8-bit number. Channels at or above
+       ``STAT_CHANNELS`` share one set of counters.
+     - ``channels``
+   * - R5
+     - The same-edge sample of the clk_fab toggle misses hold at FF, while a
+       blanket multicycle hold hides it. A fabric reset stopped the toggle.
+     - medium
+     - The toggle is sampled on the falling clk_core edge and retimed, and
+       takes only the core reset. The multicycle hold is applied by query to
+       the enabled crossing registers.
+     - ``fab_reset``; sign-off hold report at every corner
+   * - R6
+     - With fab_ready toggling, a word read after a refused one is lost, or
+       reads wait and throughput halves.
+     - medium
+     - Reads are issued against credits for a skid buffer in the gearbox.
+     - ``ready``; ``FIGURE fab_segments_per_cycle`` in ``workload``
+   * - R7
+     - A 48-bit byte counter read across a carry of its low word is off by
+       4 GiB.
+     - medium
+     - Reading the low word latches the upper bits for the high-word read.
+     - ``registers``
+   * - R8
+     - The hold-buffer estimate counted too few SRAM input pins and assumed
+       cells that the platform bars.
+     - medium
+     - The flow allows HB1xp67 to HB4xp67 for hold repair, and every hold
+       buffer is named by its class.
+     - hold-buffer report by class at SS, TT and FF
+
+2. Second review
+================
+
+A second reading of the plan gave the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - An SOP word whose channel field is corrupted fails its CRC, but its
+       packet opened without an error and was delivered on the wrong channel.
+     - high
+     - A CRC error on a control word marks both the packet that it closes and
+       the packet that it opens as errored.
+     - ``errors`` (corrupted channel in SOP and combined words)
+   * - S2
+     - A runt that lies within one input cycle shares a write offset with its
+       neighbours, so rewinding it cannot close the gap.
+     - high
+     - A packet that opens and closes within one input cycle is removed in
+       lane decode and counted in ``RUNT_DROPS``.
+     - ``errors`` (in-cycle runts between good packets)
+   * - S3
+     - After a reset of one domain the reader's credits no longer match the
+       skid buffer, so data are lost or the reader stops for good.
+     - high
+     - Either reset clears the credits and the skid buffer. The gearbox grants
+       credits again only once both domains are out of reset. The packets
+       lost are stated in the interface specification.
+     - ``core_reset``, ``fab_reset``; buffer pipeline model
+   * - S4
+     - A core reset clears crossing registers on the aligned edge, where the
+       multicycle hold removes the hold check.
+     - medium
+     - Crossing data registers have no reset. Control bits that a reset
+       clears keep ordinary hold timing and are left out of the exception.
+     - SDC query and its path count; sign-off hold report
+   * - S5
+     - A fabric reset completes a pending AHB-Lite read as OKAY with false
+       data.
+     - medium
+     - A pending-transfer flag that only a reset of both domains clears holds
+       the data phase in wait states and ends it with ERROR.
+     - ``fab_reset``
+   * - S6
+     - The hold budget omits the input pins, whose registers are clocked one
+       insertion delay after the pins.
+     - none
+     - Port budgets count from the mean clock arrival at the port registers,
+       as the sign-off limits state, so the insertion delay is not in the
+       input hold path. Port hold buffers are still counted.
+     - hold-buffer report by class; sign-off port skew check
