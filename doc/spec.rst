@@ -411,7 +411,383 @@ location after global placement. The reset synchronizers are not in the
 chains, and no chain ends on a synchronizer's first stage. The scan ports
 stand in the RTL with their outputs tied low.
 
-11. Verification
+11. Protocol models
+===================
+
+Packet-mode ordering is a main job of the block, so the packet state and the
+buffer pipeline are model-checked in Murphi before the packer and reader are
+written. Two models cover them. The sequence model runs the lane-decode
+packet state over every sequence of control and data words. The buffer model
+runs the packer, the buffer, the descriptor FIFO, the reader and the gearbox
+cycle by cycle, at the smallest size at which requests collide. Each model
+states its rules in the terms of this specification, and every rule that the
+model needed and the plan did not give is stated below.
+
+The two models are listed in the following table.
+
+=================  ===========================================  ==================================
+Model              Scope                                        Size
+=================  ===========================================  ==================================
+``frm_sequence``   packet state of lane decode, CRC outcome,    8 lanes, 8-block minimum packet,
+                   runt removal and rewind placement            2 channels
+``frm_buffer``     slice rows, data and descriptor SRAMs,       3 words of 4 segments, 2 slices,
+                   tail queue, reader, credits, skid buffer     2 descriptors a word, 3 skid words
+                                                                and the output register
+=================  ===========================================  ==================================
+
+11.1 Sequence model
+-------------------
+
+The environment chooses each word freely: a burst control word (SOP or not,
+any EOP format, either channel), an idle control word (any EOP format), a
+data block, or a cycle with rx_valid low. Every word can also be corrupted. A
+corrupted control word fails its own CRC, and a corrupted data block fails
+the CRC of the next control word, which models a CRC-24 that detects every
+error in its burst. Eight words make one input cycle.
+
+Lane decode keeps the state of one packet: open or closed, channel, an error
+mark, the blocks stored in earlier cycles and the blocks kept in this cycle.
+The rules below are those of the specification. A word with no rule in the
+current state stops the model as a model error.
+
+The following table gives the action for each control word.
+
+==========================================  ===================  ==============================================
+Word                                        Packet open          No packet open
+==========================================  ===================  ==============================================
+EOP (idle or burst), no SOP                 packet ends          protocol error, ignored
+burst with SOP, no EOP                      packet cut off,      new packet opens
+                                            new packet opens
+combined EOP/SOP                            packet ends,         new packet opens, EOP ignored
+                                            new packet opens
+burst, no SOP, same channel                 packet continues     following data is outside a packet
+burst, no SOP, other channel                packet cut off       following data is outside a packet
+idle, no EOP                                packet continues     no action
+data block                                  kept                 removed, counted as a protocol error
+==========================================  ===================  ==============================================
+
+A control word whose CRC fails marks the packet that it closes, or the open
+packet it continues, as errored. It also marks the packet that it opens as
+errored. The CRC cannot tell a fault in the word from a fault in the burst
+before it, so a clean packet that follows a corrupted burst is dropped too.
+
+A packet ends in one of three ways, decided by its length. The following
+table gives them.
+
+=================================  ==========================================  ===========================
+Length at its end                  Condition                                   Result
+=================================  ==========================================  ===========================
+fewer than 8 blocks                any                                         runt, dropped, no descriptor
+exactly 8 blocks, fewer than 8     any                                         runt, dropped, no descriptor
+valid bytes in the last
+8 blocks and 64 bytes or more      no error mark, EOP without error, CRC good  committed good
+8 blocks and 64 bytes or more      any error                                   committed with error bit
+=================================  ==========================================  ===========================
+
+A packet of exactly 8 blocks whose last block holds fewer than 8 bytes has
+fewer than 64 bytes. It is a runt, and like every runt it is rewound, not
+committed, because the interface specification removes runts.
+
+A runt is removed in two parts. Lane decode removes, before compaction,
+every block that the runt has in its closing cycle. The blocks that it
+stored in earlier cycles are rewound, and the rewind takes effect before
+that cycle's compacted group is placed, so the group starts at the runt's
+first segment. Only one packet can be open at the start of a cycle, so a
+compacted group holds at most one rewind, and it is always first. This
+covers a packet that opens and closes within one cycle, which has at most
+six data blocks and is always dropped.
+
+The model checks the following properties.
+
+======================================================  ===============================================
+Property                                                Checked as
+======================================================  ===============================================
+every admitted packet ends exactly once                 an end without an admission, or an admission
+                                                        while a packet is open, stops the model
+data outside a packet is never stored                   blocks are kept only in the open packet
+no corrupted packet is committed good                   every good commit carries no corrupted word
+a failed SOP word marks the packet it opens             invariant on the error mark
+a clean packet is committed good                        no error bit without a cause
+no block is placed behind a rewound packet in a group   assertion in the packer's placement
+a packet within one cycle never reaches compaction      its blocks are removed at its end
+a runt of 8 blocks is dropped                           cover property, reached
+======================================================  ===============================================
+
+11.2 Buffer model
+-----------------
+
+The buffer model keeps the design's structure at a smaller width: three
+words of four segments, two slices of two segments each, two descriptors a
+descriptor word, a minimum of two segments for a descriptor, a compacted
+group of at most two blocks per clk_core cycle, a reader that prefetches
+three descriptors, and the gearbox's three skid words and output register.
+At these sizes at most two packets end in one word, as in the design, and
+the writer wraps around the buffer within a few packets.
+
+Its input is the compacted group of each clk_core cycle under the rules of
+section 11.1. A rewind is always the first event of a group, a packet that
+starts in a group cannot end in it, and a packet with one or two stored
+segments may be dropped, two standing for the 8-block runt. Every cycle
+alternates between a write slot and a read slot, and the clk_fab edge falls
+at the end of the read slot. The following table gives the order of events.
+
+==========  ==================================================================
+Slot        Events, in order
+==========  ==================================================================
+write       read word to the crossing register, one row per slice, descriptor
+            pair to the SRAM, commits to the tail queue, input group placed
+read        one word read and checked, descriptors fetched, output taken on
+            fab_ready, skid to output, crossing register to skid or output,
+            input group placed
+==========  ==================================================================
+
+Every segment carries a tag with its packet, its index and its first and last
+marks. Packets are renamed on every retirement so that the oldest live packet
+is always number 0, and words are renamed so that the reader's word is
+always word 0. Fields that hold nothing are undefined, so states differ only
+in live contents. A segment whose packet has retired or been dropped becomes
+undefined, and so does every buffer position outside the range from the
+reader to the writer, so a stale, dropped or unwritten segment that is read
+is caught. A slice drops a full row once it is written, since the row is
+never written again.
+
+The data checks run on each word as it is read. The gearbox only stores and
+forwards words in order, so it is modelled by its occupancy: the crossing
+register, the number of skid words and the output register.
+
+The model needed the following rules, which the specification takes.
+
+1. A slice writes its waiting row first. It writes its filling row when both
+   segments are present or when the row holds the end segment of a packet
+   that commits, and writes it again when it fills.
+2. A packet commits in the first write slot after which none of its segments
+   sits in an unwritten row, not only the row with its end segment. The
+   model checks that this is at most two write slots after the end segment
+   reaches its slice, which is the two-slot allowance of section 3.
+3. On a rewind the slice that holds the shared row keeps the previous
+   packet's last segment. If the shared row is still waiting to be written,
+   the slice takes it back as its filling row. Only when the row has already
+   been written and replaced does the slice rebuild it from the copy taken
+   at SOP, marked as written.
+4. When the writer needs a word that the reader has not freed, the open
+   packet is rewound and the rest of it is discarded. A packet that starts
+   in the same group is discarded whole, because it starts while the buffer
+   is full. Moving the following packet back to the rewound position would
+   put the overflow decision in the path of the write-offset update.
+5. The tail queue writes its two oldest entries to the descriptor SRAM in a
+   write slot when it holds at least two and the SRAM part is not empty or
+   the reader's prefetch is full. Otherwise the reader takes entries from
+   the tail queue directly. The reader takes a pair from the SRAM part when
+   that part is not empty and it has room for two, and from the tail queue
+   only when the SRAM part is empty, so the order is kept. No overflow of
+   four tail entries was seen.
+6. A read slot delivers every segment of the word that the prefetched
+   descriptors cover. Segments of errored packets are masked. A word that
+   holds only masked segments is passed without an SRAM read and without a
+   credit. Segments not yet covered are read again in a later slot.
+7. The gearbox has four places, its three skid words and its output
+   register, and the reader holds one credit for each. A read with a
+   deliverable segment takes a credit. A place is freed when fab_ready takes
+   the word in the output register, and its credit reaches the reader in
+   the next read slot. A word that arrives while the output register and the
+   skid buffer are empty goes straight to the output register. Credits,
+   words between the read and the gearbox, skid words and the output word
+   always add up to four.
+
+The model checks the following properties.
+
+============================================  ===================================================
+Property                                      Checked as
+============================================  ===================================================
+data                                          every delivered segment belongs to the oldest live
+                                              packet, which is committed good; indexes follow
+                                              without a gap; sop and eop marks match the tags
+order                                         packets are delivered in commit order; errored
+                                              packets are passed in order
+no descriptor before its data                 a segment read before its row is written is
+                                              undefined and stops the model
+credits                                       invariant of rule 7; the skid buffer never
+                                              overflows
+rate with fab_ready high                      with fab_ready always high, no read waits for a
+                                              credit
+rows and queues                               no slice holds a third row, no third commit waits,
+                                              the tail queue and descriptor SRAM never overflow
+drain                                         in every run of cycles with no packet open and an
+                                              empty group, some packet, word, descriptor or
+                                              read position moves at least once in 12 clk_core
+                                              cycles until the buffer, queues and gearbox are
+                                              empty
+============================================  ===================================================
+
+The drain check applies to every state, because from any state the input can
+end its open packet and then stay empty. Each step that it counts as
+progress uses up a finite amount of stored work, so the buffer drains.
+
+Cover properties show that each run reaches the collisions that the model
+exists for. A cover that is not reached fails the run. The following table
+lists them.
+
+=================================================  ==========================================
+Cover property                                     Runs that must reach it
+=================================================  ==========================================
+partial row written again                          all
+rewind restores the shared row from the SOP copy   all
+runt of minimum length rewound                     all
+overflow rewinds the open packet                   all
+word left to be read again                         all
+errored packet masked                              all
+reader takes from the tail queue                   all
+buffer drained                                     all
+read waits for a credit                            fab_ready not always high
+skid buffer full                                   fab_ready high two cycles in four
+descriptor SRAM holds a pair                       runs with short packets
+=================================================  ==========================================
+
+11.3 Findings
+-------------
+
+Each finding below is a counterexample of the models against the rules
+before this section, with the rule that the specification now takes. The
+earlier rules stay in the sequence model behind two constants.
+``make model-counterexamples`` checks that each still gives its trace, and
+that the buffer model with one credit more than the gearbox's four places
+stops on a skid buffer overflow.
+
+The following table lists the findings and their directed tests.
+
+===  ===========================================  ========================================  ==================================
+No.  Counterexample                               Rule taken                                Directed test
+===  ===========================================  ========================================  ==================================
+1    SOP on channel 0 fails its CRC, 8 clean      a failed control word marks the packet    ``model_sop_crc_channel.vec``,
+     data blocks and a clean EOP follow: the      it opens as errored (section 11.1)        ``model_sop_crc_combined.vec``
+     corrupted packet is committed good
+2    SOP A, one block, SOP B, then B's blocks in  a dropped packet's blocks of its last     ``model_short_cut_minimal.vec``,
+     the same cycle: a rewind of A would need     cycle are removed in lane decode          ``model_runt_in_cycle.vec``
+     B's blocks moved, and no rule places them
+3    with only packets that open and close in     the rewind of blocks from earlier cycles  ``model_runt_cut_next_cycle.vec``
+     one cycle removed: B opens in lane 6 with    takes effect at the start of the group
+     one block, C's SOP in lane 0 of the next     (section 11.1)
+     cycle cuts it off, and C's blocks follow
+     B1 in the same group
+4    a packet starts in the group in which the    it is discarded whole (rule 4)            ``model_overflow_sop_same_cycle.txt``
+     open packet overflows
+5    a runt is rewound while the row it shares    the slice takes the waiting row back      ``model_rewind_shared_row.txt``
+     with the previous packet waits in its        (rule 3)
+     slice
+===  ===========================================  ========================================  ==================================
+
+Findings 1 to 3 were counterexamples of the sequence model. Findings 4 and 5
+are cases that the buffer model could not run without a rule. With its rules
+every run of the buffer model is complete and finds no violation (section
+11.4). The runs do not reach the case of finding 5, so its directed test is
+its only check.
+
+The ``.vec`` files are read by the testbench. Each line is a directive, and
+``#`` starts a comment. The following table gives the directives.
+
+===========================  ================================================================
+Directive                    Meaning
+===========================  ================================================================
+``cycle V L0 ... L7``        one clk_core cycle with rx_valid V and the words of lanes 0 to 7
+``idle N``                   N clk_core cycles with rx_valid low
+``expect C B E``             the next packet at the output is on channel C, with B segments and
+                             E valid bytes in the last
+``expect_none``              no packet reaches the output
+===========================  ================================================================
+
+The lane words are written as follows. The testbench fills data blocks with
+the packet and block number and computes the CRC-24 of every control word.
+
+=============  ================================================================
+Word           Meaning
+=============  ================================================================
+``D``          data block
+``I``          idle control word without EOP
+``IEn``        idle control word with EOP and n valid bytes (1 to 8)
+``IEX``        idle control word with EOP and error
+``Sc``         burst control word with SOP on channel c
+``Bc``         burst control word without SOP on channel c
+``EnSc``       burst control word with EOP of n bytes and SOP on channel c
+``word!b``     the word with bit b inverted after its CRC is computed
+=============  ================================================================
+
+The ``.txt`` cases are directed tests that the testbench codes by hand,
+because they depend on the buffer's fill level.
+
+11.4 Runs and limits
+--------------------
+
+Both models run with ``make model``, on four threads, with the verifier
+compiled at -O2. A run passes only with the verifier's verdict of no error
+after a complete search and every cover property reached. A run that stops
+at five minutes, crashes or prints no verdict fails. The buffer model runs
+three times, once for each fixed fab_ready pattern, and two of the runs
+bound the input so that each finishes within five minutes. The following
+table gives the runs.
+
+=============================  =====================  ==========================  ============  ==========
+Run                            fab_ready              Input bound                 States        Time
+=============================  =====================  ==========================  ============  ==========
+sequence model                 none                   none                        5,913         under 1 s
+buffer, ready high             always high            none                        566,571       43 s
+buffer, ready alternate        high every other       5 packets a run             2,421,927     105 s
+                               clk_fab cycle
+buffer, ready half             high two cycles in     packets of at most 3        1,514,510     102 s
+                               four                   stored segments
+=============================  =====================  ==========================  ============  ==========
+
+Times are wall-clock seconds of the search on four threads of a shared
+machine.
+
+Every run ends with no error found. With fab_ready always high no read waits
+for a credit, because the four credits exceed the credit loop. In the model
+that loop is three read slots long, from the read through the move to the
+output register to the take.
+
+The models leave the following out.
+
+* Buffer size. The buffer model has three words, not four. With four words
+  even the run with fab_ready always high does not finish within five
+  minutes. Three words are the least at which five short packets wait for
+  the reader, so that the descriptor SRAM holds a pair.
+* fab_ready. Each run has one fixed pattern. A free choice in every cycle,
+  long stalls and other patterns are not run.
+* Input bounds. The run with fab_ready high every other cycle takes at most
+  five packets, so states with more packets are reached only with the other
+  patterns. The run with fab_ready high two cycles in four takes packets of
+  at most three stored segments, so long packets and their overflow meet
+  that pattern in no run.
+* Gearbox contents. The data checks run at the read, and after it the
+  gearbox is modelled by its occupancy, so the model does not check the
+  order of words inside the gearbox. A credit reaches the reader in the
+  next read slot, sooner than through the clock crossing of the design,
+  and all four credits are present after reset, where the gearbox grants
+  one per clk_fab cycle.
+* Prefetch. The reader prefetches three descriptors, the least the plan
+  allows, not the six of the design.
+* The waiting shared row of finding 5 is not reached (section 11.3).
+* Drain. The drain check lets the input stop and then requires progress.
+  It does not show that the buffer drains while packets keep arriving.
+* Timing of the pipeline before the packer. Decode, compaction and the
+  broadcast are taken as one step, and the CRC result is taken as known when
+  a packet ends. The 10-cycle EOP-to-commit limit is checked by the
+  testbench's assertion. The buffer model checks only its own part, the two
+  write slots of rule 2.
+* Throughput. Besides the credit check with fab_ready high, the models check
+  safety and drain, not rate. The rate of 16 segments per clk_fab cycle is
+  settled by the drain figure of the testbench.
+* Resets. Neither model resets a domain alone. The rule for a core or fab
+  reset with a full skid buffer is tested by ``model_reset_credits.txt``
+  only.
+* Statistics, AHB-Lite, channel numbers in the buffer, byte counts other
+  than the 8-block runt, and the descriptor SRAM's address wrap. The
+  descriptor SRAM is modelled as a FIFO of eight entries.
+* Segment indexes are kept modulo 2 in the buffer model. A loss of an even
+  number of consecutive segments inside one packet is therefore caught only
+  by the packet and mark checks.
+* The buffer model has at most 12 live packets, which it checks.
+
+12. Verification
 ================
 
 The testbench is self-checking and is written from the interface
