@@ -8,6 +8,42 @@ SHELL := /bin/bash
 all: place
 
 include flow/flow.mk
+include tools/equiv.mk
 include model/model.mk
 include model/murphi/model.mk
 include scripts/floorplan.mk
+
+SIGNOFF_CONFIG ?= signoff/frm.toml
+SIGNOFF_OUT    ?= build/signoff
+PLACED_DEF      = $(RESULTS)/3_place.def
+
+# ---------------------------------------------------------------------------
+# Sign-off checks in CI
+# ---------------------------------------------------------------------------
+
+# Function checks need only the sources; mutants join from the first
+# landing whose testbench passes.
+.PHONY: signoff-function signoff-early
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+CI_STEPS = model-test \
+           signoff-function \
+           place \
+           equiv \
+           equiv-bad \
+           check-floorplan \
+           check-floorplan-bad \
+           place-checks-bad \
+           signoff-early
+
+.PHONY: test
+test:
+	scripts/run_steps.sh $(CI_STEPS)
