@@ -78,3 +78,12 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 
 export MIN_ROUTING_LAYER             = M2
 export MAX_ROUTING_LAYER             = M7
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and final stages
+# ---------------------------------------------------------------------------
+
+# Their settings stand in files of their own, so that a change there
+# restarts the flow at the clock tree or at routing, not at the floorplan.
+include $(FLOW_DIR)config_cts.mk
+include $(FLOW_DIR)config_route.mk

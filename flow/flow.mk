@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# flow.mk    Synthesis, floorplan and placement targets
+# flow.mk    Layout flow targets from synthesis to GDS
 # ---------------------------------------------------------------------------
 
 FRM_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -24,6 +24,10 @@ FLOW_SETTINGS  = $(FRM_ROOT)/flow/config.mk $(FRM_ROOT)/tools/flow.mk \
                  $(FRM_ROOT)/flow/dont_use.tcl $(FRM_ROOT)/flow/supply_check.tcl
 FLOOR_SCRIPTS  = $(addprefix $(FRM_ROOT)/flow/,floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl floorplan_done.tcl)
 PLACE_SCRIPTS  = $(addprefix $(FRM_ROOT)/flow/,scan_stitch.tcl place_done.tcl)
+CTS_SETTINGS   = $(FLOW_SETTINGS) $(FRM_ROOT)/flow/config_cts.mk
+CTS_SCRIPTS    = $(addprefix $(FRM_ROOT)/flow/,cts_prepare.tcl cts_done.tcl repair.tcl timing_report.tcl)
+ROUTE_SETTINGS = $(FLOW_SETTINGS) $(FRM_ROOT)/flow/config_route.mk
+ROUTE_SCRIPTS  = $(addprefix $(FRM_ROOT)/flow/,grt_prepare.tcl grt_done.tcl repair.tcl timing_report.tcl)
 RTL_LISTED     = $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^[[:space:]]*[-+]/d' $(RTL_FILE_LIST))
 RTL_SOURCES    = $(foreach file,$(RTL_LISTED),$(or $(wildcard $(file)),$(dir $(RTL_FILE_LIST))$(file)))
 
@@ -36,6 +40,9 @@ ORFS_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  FRM_SDC=$(abspath $(FLOW_SDC)) \
                  NUM_CORES=$(NUM_CORES) \
                  $(ORFS_TOOLS)
+
+# From the clock tree on, both timing corners are loaded.
+LATE_MAKE      = $(ORFS_MAKE) CORNERS="slow fast"
 
 orfs_value     = $(patsubst $(1):%,%,$(shell MAKEFLAGS= $(ORFS_MAKE) print-$(1)))
 
@@ -59,6 +66,9 @@ FORCE:
 $(eval $(call content_stamp,synth,$(RTL_FILE_LIST) $(RTL_SOURCES) $(SYNTH_SCRIPT) $(FLOW_SDC) $(FRM_ROOT)/flow/config.mk $(FRM_ROOT)/tools/flow.mk,STAT_CHANNELS=$(STAT_CHANNELS)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOOR_SCRIPTS),,$(NETLIST)))
 $(eval $(call content_stamp,place,$(RESULTS)/2_floorplan.odb $(FLOW_SDC) $(FLOW_SETTINGS) $(PLACE_SCRIPTS),,$(RESULTS)/2_floorplan.odb))
+$(eval $(call content_stamp,cts,$(RESULTS)/3_place.odb $(FLOW_SDC) $(CTS_SETTINGS) $(CTS_SCRIPTS),,$(RESULTS)/3_place.odb))
+$(eval $(call content_stamp,route,$(RESULTS)/4_cts.odb $(FLOW_SDC) $(ROUTE_SETTINGS) $(ROUTE_SCRIPTS),,$(RESULTS)/4_cts.odb))
+$(eval $(call content_stamp,final,$(RESULTS)/5_route.odb $(ROUTE_SETTINGS),,$(RESULTS)/5_route.odb))
 $(eval $(call content_stamp,checks,$(RESULTS)/3_place.odb $(FLOW_SDC) $(FRM_ROOT)/flow/checks.tcl $(FRM_ROOT)/flow/supply_check.tcl,,$(RESULTS)/3_place.odb))
 
 # ---------------------------------------------------------------------------
@@ -116,6 +126,40 @@ $(REPORTS)/3_place_summary.txt: $(STAMP_DIR)/checks.sha
 	$(ORFS_MAKE) run RUN_SCRIPT=$(FRM_ROOT)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+.PHONY: cts
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sha
+	$(LATE_MAKE) do-cts
+	$(ORFS_MAKE) elapsed 2> /dev/null > $(REPORTS)/elapsed.txt
+
+# ---------------------------------------------------------------------------
+# Routing and filler cells
+# ---------------------------------------------------------------------------
+
+.PHONY: route
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha
+	$(LATE_MAKE) do-route
+	$(ORFS_MAKE) elapsed 2> /dev/null > $(REPORTS)/elapsed.txt
+
+# ---------------------------------------------------------------------------
+# Final database, DEF and GDS
+# ---------------------------------------------------------------------------
+
+.PHONY: final
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMP_DIR)/final.sha
+	$(LATE_MAKE) do-final
+	$(LATE_MAKE) do-gds
+	$(ORFS_MAKE) elapsed 2> /dev/null > $(REPORTS)/elapsed.txt
+
+# ---------------------------------------------------------------------------
 # Layout picture
 # ---------------------------------------------------------------------------
 
@@ -126,6 +170,15 @@ $(BUILD_DIR)/frm_place.png: $(RESULTS)/3_place.odb $(FRM_ROOT)/flow/image.tcl
 	IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$@ \
 	LEF_FILES="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
 	QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_init -exit $(FRM_ROOT)/flow/image.tcl
+
+# The routed picture for the README
+.PHONY: route-image
+route-image: $(BUILD_DIR)/frm_route.png
+
+$(BUILD_DIR)/frm_route.png: $(RESULTS)/6_final.gds $(FRM_ROOT)/flow/route_image.tcl
+	IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=$@ \
+	LEF_FILES="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_init -exit $(FRM_ROOT)/flow/route_image.tcl
 
 # ---------------------------------------------------------------------------
 # Checks on a bad case

@@ -1,0 +1,233 @@
+# ---------------------------------------------------------------------------
+# repair.tcl    Setup and hold repair with hold buffers named by class
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Hold endpoint classes
+# ---------------------------------------------------------------------------
+
+proc plain_name {name} {
+    return [string map {\\ {}} $name]
+}
+
+# Each endpoint that hold repair will pad takes the class of its worst hold
+# path: scan for shift paths and the test ports, crossing for paths between
+# clk_core and clk_fab or through an xfer_ register, macro for paths into
+# an SRAM, and other for the rest.
+proc hold_endpoint_classes {margin} {
+    set classes [dict create]
+    foreach path [find_timing_paths -path_delay min -slack_max $margin \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        set start_name [plain_name [get_full_name [get_property $path startpoint]]]
+        set end_name   [plain_name [get_full_name [get_property $path endpoint]]]
+        set start_clock [get_property $path startpoint_clock]
+        set end_clock   [get_property $path endpoint_clock]
+
+        if {[regexp {/(SI|SE)$} $end_name]
+            || [regexp {^(scan_in|scan_en|test_mode)} $start_name]
+            || [regexp {^scan_out} $end_name]} {
+            set class scan
+        } elseif {($start_clock ne "" && $end_clock ne ""
+                   && [get_name $start_clock] ne [get_name $end_clock])
+                  || [string match *xfer_* $start_name] || [string match *xfer_* $end_name]} {
+            set class crossing
+        } elseif {[string match */wd_in* $end_name] || [string match */addr_in* $end_name]
+                  || [string match */we_in $end_name] || [string match */ce_in $end_name]
+                  || [string match */w_mask_in* $end_name]} {
+            set class macro
+        } else {
+            set class other
+        }
+        dict set classes $end_name $class
+    }
+    return $classes
+}
+
+# The endpoints behind an instance: the walk follows its outputs through
+# combinational cells and stops at registers, macros and ports.
+proc endpoints_behind {inst} {
+    set found {}
+    set seen [dict create [$inst getName] 1]
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach output [$current getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set net [$output getNet]
+            foreach bterm [$net getBTerms] {
+                lappend found [$bterm getName]
+            }
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal]} {
+                    continue
+                }
+                set next [$sink getInst]
+                set master [$next getMaster]
+                if {[$master isSequential] || [$master isBlock]} {
+                    lappend found "[$next getName]/[[$sink getMTerm] getName]"
+                } elseif {![dict exists $seen [$next getName]]} {
+                    dict set seen [$next getName] 1
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc endpoint_class {name} {
+    if {[regexp {/(SI|SE)$} $name] || [string match scan_out* $name]} {
+        return scan
+    }
+    if {[string match *xfer_* $name]} {
+        return crossing
+    }
+    if {[regexp {/(wd_in|addr_in|we_in|ce_in|w_mask_in)} $name]} {
+        return macro
+    }
+    return other
+}
+
+# ---------------------------------------------------------------------------
+# Hold buffer names
+# ---------------------------------------------------------------------------
+
+# A hold buffer is a cell that hold repair added (holdN, also from the
+# setup pass, which pads the worst hold ends on its way) or sized to a hold
+# cell, such as a port buffer. Each is renamed hold_CLASS_N, numbered on
+# from the buffers of earlier stages. Where a buffer serves endpoints of
+# several classes, the first of scan, crossing, macro and other wins.
+proc name_hold_buffers {classes report_file} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set order {scan crossing macro other}
+
+    foreach class $order {
+        set next($class) 0
+        set count($class) 0
+        set area($class) 0.0
+    }
+    set added {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^hold_([a-z]+)_(\d+)$} $name -> class number] && [info exists next($class)]} {
+            set next($class) [expr {max($next($class), $number + 1)}]
+        } elseif {[regexp {^hold\d+$} $name] || [string match HB* [[$inst getMaster] getName]]} {
+            lappend added $inst
+        }
+    }
+
+    foreach inst $added {
+        set served {}
+        foreach endpoint [endpoints_behind $inst] {
+            set endpoint [plain_name $endpoint]
+            if {[dict exists $classes $endpoint]} {
+                lappend served [dict get $classes $endpoint]
+            } else {
+                lappend served [endpoint_class $endpoint]
+            }
+        }
+        set class other
+        foreach candidate $order {
+            if {$candidate in $served} {
+                set class $candidate
+                break
+            }
+        }
+        set master [$inst getMaster]
+        $inst rename "hold_${class}_$next($class)"
+        incr next($class)
+        incr count($class)
+        set area($class) [expr {$area($class) + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    }
+
+    set handle [open $report_file w]
+    puts $handle [format "%-10s %8s %12s" Class Buffers "Area (um2)"]
+    foreach class $order {
+        puts $handle [format "%-10s %8d %12.2f" $class $count($class) $area($class)]
+    }
+    close $handle
+    utl::info FLW 960 "Hold buffers named by class: [llength $added]; see $report_file."
+}
+
+# ---------------------------------------------------------------------------
+# Slew and load
+# ---------------------------------------------------------------------------
+
+# The repair passes over a net held constant, so test_mode is set free
+# while it runs: its wires to the clock gates' test enables had grown past
+# the 320 ps slew limit.
+proc repair_slew_and_load {} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design_helper
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# ---------------------------------------------------------------------------
+# Falling-edge registers
+# ---------------------------------------------------------------------------
+
+# The falling-edge arrival of a clock at a pin, less the falling edge, in
+# the middle between early and late at the slow corner.
+proc falling_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {![regexp "\\($clock v\\) r \\S+ f (\\S+):(\\S+)" $text -> early late]} {
+        return ""
+    }
+    set fall [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 1]]
+    return [expr {($early + $late) / 2 - $fall}]
+}
+
+# Most registers sit behind clock gates, and on routed wires the mean
+# arrival came 40 ps after the ungated leaves. The falling-edge registers
+# are on port paths: the phase sampler leads a scan chain, and its scan
+# input has half a cycle from the port, of which the tree's early and
+# late derates take about 20 ps more. Buffers in front of each one's clock
+# pin bring it to 15 ps or more after its clock's mean at the slow corner,
+# within the 30 ps that the clock check allows around the mean.
+proc align_falling_registers {estimate} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFL* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin_name "[$inst getName]/CLK"
+        foreach clock {clk_core clk_fab} {
+            if {[falling_arrival [get_pins $pin_name] $clock] eq ""} {
+                continue
+            }
+            for {set step 0} {$step < 3} {incr step} {
+                set gap [expr {[mean_clock_arrival $clock slow] - [falling_arrival [get_pins $pin_name] $clock]}]
+                utl::info FLW 958 [format "Falling-edge register %s: %.1f ps before the mean." [$inst getName] $gap]
+                if {$gap < -15} {
+                    break
+                }
+                insert_buffer -load_pins [get_pins $pin_name] -buffer_cell BUFx4_ASAP7_75t_SL \
+                    -buffer_name falling_clock_delay -net_name falling_clock_delay
+                estimate_parasitics $estimate
+            }
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Setup is repaired first without the hold cells. Hold repair then may use
+# HB1xp67 to HB4xp67, and every instance that it adds is a hold buffer.
+proc repair_setup_and_hold {report_file} {
+    set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
+    set classes [hold_endpoint_classes $::env(HOLD_SLACK_MARGIN)]
+    set_dont_use $hold_cells
+    repair_timing_helper -setup
+
+    set classes [dict merge [hold_endpoint_classes $::env(HOLD_SLACK_MARGIN)] $classes]
+    unset_dont_use $hold_cells
+    repair_timing_helper -hold
+    set_dont_use $hold_cells
+
+    name_hold_buffers $classes $report_file
+}
