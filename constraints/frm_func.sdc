@@ -30,6 +30,10 @@ if {$test_ports_held} {
     # Both test ports are held low, so the clock muxes pass clk_core and clk_fab and every scan flop takes its data input.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+
+    # scan_clk is held in functional operation, so it reaches the clock muxes
+    # as a constant and not as untimed data.
+    set_case_analysis 0 [get_ports scan_clk]
 }
 
 # ---------------------------------------------------------------------------

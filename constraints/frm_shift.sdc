@@ -21,6 +21,11 @@ set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the functional clock pins in shift. Without a value the
+# pins reach the clock muxes as untimed data and every search through the
+# trees runs through them.
+set_case_analysis 0 [get_ports {clk_core clk_fab}]
+
 # ---------------------------------------------------------------------------
 # Drivers, loads and derates
 # ---------------------------------------------------------------------------

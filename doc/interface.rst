@@ -329,6 +329,14 @@ The input register takes blocks from the first cycle after the reset ends.
 Data blocks that arrive then without an SOP are protocol errors, so a packet
 cut by the reset is never stored.
 
+The AHB-Lite slave sees the core reset through a synchronizer of its own in
+the ``clk_fab`` domain, so for the register port the core reset lasts from
+two ``clk_fab`` cycles after ``rst_core_n`` falls to two ``clk_fab`` cycles
+after it rises. An access whose address phase falls in that window to
+``0x010`` or above ends with ERROR. An access in any later cycle, the first
+one included, ends with OKAY, and a counter access then takes wait states
+until the core answers.
+
 7.2 Fabric reset
 ----------------
 
