@@ -20,22 +20,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_fab", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rst_fab_n", "active": "low", "sync": true}
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "frm_tb",
     "files": [
-      "tb/frm_tb_pkg.sv",
       "tb/frm_tb_crc24_pkg.sv",
+      "tb/frm_tb_pkg.sv",
       "tb/frm_tb_rx_driver.sv",
-      "tb/frm_tb_ahb_master.sv",
       "tb/frm_tb_scoreboard.sv",
       "tb/frm_tb_checkers.sv",
+      "tb/frm_tb_ahb_master.sv",
       "tb/frm_tb.sv"
     ],
     "inc": [],
@@ -57,9 +73,26 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/frm_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/frm_func.sdc"]},
-  "goal": {"figure": "bench_rx_blocks_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Interlaken Protocol Definition, Revision 1.2", "Design of Big, Fast Routers, Lecture 10"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/frm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rx_blocks_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Interlaken Protocol Definition, Revision 1.2",
+      "Design of Big, Fast Routers, Lecture 10"
+    ]
+  }
 }
