@@ -374,7 +374,11 @@ the 256 x 64 SRAM, and holds each rail within 3% of the supply.
 
 Each functional clock has one tree rooted at its pin, with ``frm_clock_mux``
 for ``scan_clk`` at the root. The SRAM clock pins hang on the register tree of
-their channel, not on a separate macro tree. Insertion is at most 350 ps on
+their channel, not on a separate macro tree. Each SRAM takes its own buffer,
+fed from the net one level above the nearest register leaf, so it is clocked
+about 35 ps before the registers of its channel. That early clock gives the
+SRAM input pins hold margin and cut the macro hold cells from 1,546 to 1,113
+in the route runs. Insertion is at most 350 ps on
 each clock and skew at most 80 ps within each domain, and the two trees meet
 within 80 ps at the crossing registers, with 20 ps as the aim. Clock gates
 (``frm_clock_gate``, the kit's ICG with its test enable) sit on each

@@ -134,9 +134,10 @@ foreach clock $tree_clocks {
 # ---------------------------------------------------------------------------
 
 # SDFH and SDFL have only QN, whose Liberty function equals D, so a chain
-# keeps the polarity of its data. scan_out is driven through a buffer from
-# the last flop, and loses the tie cell that held it low in the RTL.
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+# keeps the polarity of its data. scan_out is the last flop ANDed with
+# scan_en, so it stays low in functional mode as the RTL's tie cell held it.
+set gate_master  [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_enable  [[$block findBTerm scan_en] getNet]
 
 set index 0
 foreach chain $chain_list {
@@ -158,11 +159,12 @@ foreach chain $chain_list {
             $iterm disconnect
         }
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
-    $buffer setLocation {*}[[lindex $ordered end] getLocation]
-    $buffer setPlacementStatus PLACED
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $out_net
+    $gate setLocation {*}[[lindex $ordered end] getLocation]
+    $gate setPlacementStatus PLACED
     incr index
 }
 
