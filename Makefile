@@ -12,6 +12,7 @@ include tools/equiv.mk
 include model/model.mk
 include model/murphi/model.mk
 include scripts/floorplan.mk
+include scripts/signoff.mk
 
 SIGNOFF_CONFIG ?= signoff/frm.toml
 SIGNOFF_OUT    ?= build/signoff
@@ -21,11 +22,10 @@ PLACED_DEF      = $(RESULTS)/3_place.def
 # Sign-off checks in CI
 # ---------------------------------------------------------------------------
 
-# Function checks need only the sources; mutants join from the first
-# landing whose testbench passes.
+# Function checks need only the sources.
 .PHONY: signoff-function signoff-early
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
@@ -47,3 +47,14 @@ CI_STEPS = model-test \
 .PHONY: test
 test:
 	scripts/run_steps.sh $(CI_STEPS)
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+
+# Rebuilds the level to GDS, then runs the sign-off command and the
+# project's own target checks.
+.PHONY: signoff
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/frm
+	scripts/run_steps.sh clock-measure hold-report cell-targets scan-sim

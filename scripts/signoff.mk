@@ -1,0 +1,202 @@
+# ---------------------------------------------------------------------------
+# signoff.mk    Target checks that the sign-off command does not make
+# ---------------------------------------------------------------------------
+
+PYTHON          ?= python3
+TIMING_EXE      ?= openroad
+ICARUS          ?= iverilog
+ICARUS_RUN      ?= vvp
+VERIFY_THREADS  ?= 2
+
+# ---------------------------------------------------------------------------
+# Layout under check
+# ---------------------------------------------------------------------------
+
+# The latest layout with a DEF: the final one once it exists, else the
+# placed one. VERIFY_RESULTS and VERIFY_REPORTS can name another build.
+VERIFY_RESULTS  ?= $(RESULTS)
+VERIFY_REPORTS  ?= $(REPORTS)
+VERIFY_STAGE    ?= $(if $(wildcard $(VERIFY_RESULTS)/6_final.def),6_final,3_place)
+VERIFY_DEF      ?= $(VERIFY_RESULTS)/$(VERIFY_STAGE).def
+VERIFY_NETLIST  ?= $(VERIFY_RESULTS)/$(VERIFY_STAGE).v
+VERIFY_SPEF     ?= $(wildcard $(VERIFY_RESULTS)/$(VERIFY_STAGE).spef)
+VERIFY_SYNTH    ?= $(VERIFY_RESULTS)/1_2_yosys.v
+VERIFY_CHAINS   ?= $(VERIFY_REPORTS)/scan_chains.txt
+VERIFY_CLOCKS   ?= $(if $(filter 3_place,$(VERIFY_STAGE)),ideal,propagated)
+VERIFY_DIR      ?= $(BUILD_DIR)/verify/$(VERIFY_STAGE)
+
+VERIFY_CORNERS   = SS TT FF
+VERIFY_MODES     = func shift
+VERIFY_CASES     = $(FRM_ROOT)/tests/cases
+
+# The platform's Liberty lists by corner: WC is SS, TC is TT and BC is FF.
+corner_key       = $(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))
+corner_libs      = $(call orfs_value,$(call corner_key,$(1))_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)
+layout_lefs      = $(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)
+
+# One timing session: corner, mode, script, report stem, clocks, and the
+# DEF and SPEF where they differ from the layout under check ("none" for
+# no SPEF). The exit status stays beside the log for the collecting target.
+define timing_session
+	@mkdir -p $(dir $(4))
+	@rm -f $(4).txt $(4).status
+	@echo "$(3) at $(1) in $(2) mode on $(or $(6),$(VERIFY_DEF)), log $(4).log"
+	@CHECK_CORNER=$(1) CHECK_MODE=$(2) \
+	CHECK_LIBS="$(call corner_libs,$(1))" \
+	CHECK_LEFS="$(call layout_lefs)" \
+	CHECK_RC="$(call orfs_value,SET_RC_TCL)" \
+	CHECK_DEF=$(abspath $(or $(6),$(VERIFY_DEF))) \
+	CHECK_SPEF="$(abspath $(filter-out none,$(or $(7),$(VERIFY_SPEF))))" \
+	CHECK_SDC=$(FRM_ROOT)/constraints/frm_$(2).sdc \
+	CHECK_CLOCKS=$(or $(5),$(VERIFY_CLOCKS)) \
+	CHECK_REPORT=$(abspath $(4)).txt \
+	$(TIMING_EXE) -threads $(VERIFY_THREADS) -no_init -exit $(FRM_ROOT)/scripts/$(3) > $(4).log 2>&1; \
+	echo $$? > $(4).status
+endef
+
+# Each session's report, or the failure lines of its log. Fails on any
+# session that did not end cleanly.
+define collect_sessions
+	@failed=0; \
+	for stem in $(1); do \
+	    if [ -s $$stem.txt ]; then cat $$stem.txt; echo; \
+	    else grep -h "^FAIL" $$stem.log 2> /dev/null || echo "FAIL $$(basename $$stem): the session wrote no result, see $$stem.log"; fi; \
+	    [ "$$(cat $$stem.status 2> /dev/null)" = 0 ] || failed=1; \
+	done; \
+	exit $$failed
+endef
+
+# A bad case's output must hold a FAIL line for each item it breaks.
+define expect_failures
+	@for item in $(2); do \
+	    grep -q "^FAIL $$item:" $(1) || { echo "missed: $$item"; exit 1; }; \
+	done
+endef
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+CLOCK_RUNS       = $(addprefix clock-measure-,$(VERIFY_CORNERS))
+CLOCK_BAD        = $(VERIFY_DIR)/clock_bad
+
+.PHONY: clock-measure clock-measure-bad $(CLOCK_RUNS)
+clock-measure: $(CLOCK_RUNS)
+	$(call collect_sessions,$(foreach corner,$(VERIFY_CORNERS),$(VERIFY_DIR)/clock_$(corner)))
+
+$(CLOCK_RUNS): clock-measure-%:
+	$(call timing_session,$*,func,clock_measure.tcl,$(VERIFY_DIR)/clock_$*,propagated)
+
+# The built layout with one SRAM clocked through eight delay cells must
+# fail on insertion and skew.
+clock-measure-bad:
+	@mkdir -p $(CLOCK_BAD)
+	CHECK_LEFS="$(call layout_lefs)" CHECK_LIBS="$(call corner_libs,SS)" \
+	CHECK_DEF=$(abspath $(VERIFY_DEF)) BAD_DEF=$(abspath $(CLOCK_BAD))/late_sram.def \
+	$(TIMING_EXE) -threads $(VERIFY_THREADS) -no_init -exit $(VERIFY_CASES)/clock_bad/break.tcl \
+	    > $(CLOCK_BAD)/break.log 2>&1 || { tail $(CLOCK_BAD)/break.log; exit 1; }
+	$(call timing_session,SS,func,clock_measure.tcl,$(CLOCK_BAD)/clock_SS,propagated,$(CLOCK_BAD)/late_sram.def,none)
+	@cat $(CLOCK_BAD)/clock_SS.txt
+	@[ "$$(cat $(CLOCK_BAD)/clock_SS.status)" != 0 ] || { echo "missed: the check passed"; exit 1; }
+	$(call expect_failures,$(CLOCK_BAD)/clock_SS.txt,clk_core/insertion/SS clk_core/skew/SS)
+	@echo "bad clock case failed as expected"
+
+# ---------------------------------------------------------------------------
+# Hold buffers and hold slack
+# ---------------------------------------------------------------------------
+
+HOLD_RUNS        = $(foreach mode,$(VERIFY_MODES),$(addprefix hold-slack-$(mode)-,$(VERIFY_CORNERS)))
+HOLD_BAD         = $(VERIFY_DIR)/hold_bad
+
+.PHONY: hold-report hold-report-bad $(HOLD_RUNS)
+hold-report: $(HOLD_RUNS)
+	@for stem in $(foreach mode,$(VERIFY_MODES),$(foreach corner,$(VERIFY_CORNERS),$(VERIFY_DIR)/hold_$(mode)_$(corner))); do \
+	    grep -h "^FAIL" $$stem.log 2> /dev/null; \
+	done; true
+	$(PYTHON) $(FRM_ROOT)/scripts/hold_report.py --def $(VERIFY_DEF) --netlist $(VERIFY_NETLIST) \
+	    --slack $(VERIFY_DIR) --output $(VERIFY_DIR)/hold_report.txt
+
+$(HOLD_RUNS): hold-slack-%:
+	$(call timing_session,$(lastword $(subst -, ,$*)),$(firstword $(subst -, ,$*)),hold_slack.tcl,$(VERIFY_DIR)/hold_$(subst -,_,$*))
+
+# The report must fail on a small layout with too much hold buffer area, a
+# negative slack, a missing result and an unparsed one; a session must fail
+# on a missing DEF.
+hold-report-bad:
+	@mkdir -p $(HOLD_BAD)
+	! $(PYTHON) $(FRM_ROOT)/scripts/hold_report.py --def $(VERIFY_CASES)/hold_bad/frm_top.def \
+	    --netlist $(VERIFY_CASES)/hold_bad/frm_top.v --slack $(VERIFY_CASES)/hold_bad > $(HOLD_BAD)/report.txt
+	@cat $(HOLD_BAD)/report.txt
+	$(call expect_failures,$(HOLD_BAD)/report.txt,hold/area hold/func/FF hold/shift/SS hold/shift/TT)
+	$(call timing_session,FF,func,hold_slack.tcl,$(HOLD_BAD)/hold_func_FF,,$(HOLD_BAD)/missing.def,none)
+	@grep "^FAIL" $(HOLD_BAD)/hold_func_FF.log
+	@[ "$$(cat $(HOLD_BAD)/hold_func_FF.status)" != 0 ] || { echo "missed: the session passed"; exit 1; }
+	$(call expect_failures,$(HOLD_BAD)/hold_func_FF.log,hold/func/FF)
+	@echo "bad hold case failed as expected"
+
+# ---------------------------------------------------------------------------
+# Cells, outline and scan chains
+# ---------------------------------------------------------------------------
+
+CELL_BAD         = $(VERIFY_CASES)/cell_targets_bad
+
+.PHONY: cell-targets cell-targets-bad
+cell-targets:
+	@mkdir -p $(VERIFY_DIR)
+	set -o pipefail; $(PYTHON) $(FRM_ROOT)/scripts/cell_targets.py --def $(VERIFY_DEF) --netlist $(VERIFY_NETLIST) \
+	    --synth $(VERIFY_SYNTH) --chains $(VERIFY_CHAINS) | tee $(VERIFY_DIR)/cell_targets.txt
+
+# A small layout breaks every target but the traced chain length.
+cell-targets-bad:
+	@mkdir -p $(VERIFY_DIR)
+	! $(PYTHON) $(FRM_ROOT)/scripts/cell_targets.py --def $(CELL_BAD)/frm_top.def --netlist $(CELL_BAD)/frm_top.v \
+	    --synth $(CELL_BAD)/frm_top.v --chains $(CELL_BAD)/scan_chains.txt > $(VERIFY_DIR)/cell_targets_bad.txt
+	@cat $(VERIFY_DIR)/cell_targets_bad.txt
+	$(call expect_failures,$(VERIFY_DIR)/cell_targets_bad.txt,cells/slvt outline/die outline/core utilization/start \
+	    netlist/matches_layout scan/report_chains scan/report_length scan/traced_chains scan/report_as_built scan/every_flop)
+	@echo "bad cell targets case failed as expected"
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation
+# ---------------------------------------------------------------------------
+
+# The kit's cell models are read where they lie. Every threshold flavour
+# takes the RVT model of its cell, and each scan flop the wrapper that
+# delays its output.
+CELL_MODELS      = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+                   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+SCAN_SOURCES     = $(CELL_MODELS) $(FRM_ROOT)/rtl/model/fakeram_256x128.sv $(FRM_ROOT)/rtl/model/fakeram_256x64.sv \
+                   $(FRM_ROOT)/tests/scan/frm_scan_cells.sv $(FRM_ROOT)/tests/scan/frm_scan_tb.sv
+SCAN_CUT         = $(VERIFY_CASES)/scan_sim_bad/cut.sed
+
+# Folder and extra netlist edit: the chain table from the layout's own
+# netlist, the simulation copy, its build and its run.
+define scan_simulation
+	@mkdir -p $(1)
+	rm -f $(1)/chains.txt $(1)/simulation.log $(1)/simulation.status
+	$(PYTHON) $(FRM_ROOT)/scripts/scan_trace.py --netlist $(VERIFY_NETLIST) --table $(1)/chains.txt
+	sed $(2) -e 's/^\( *[A-Za-z0-9]*_ASAP7_75t_\)\(L\|SL\) /\1R /' \
+	    -e 's/^\( *\)SDF\([HL]x[1-4]\)_ASAP7_75t_R /\1SDF\2_delayed /' $(VERIFY_NETLIST) > $(1)/frm_top.v
+	{ echo "+timescale+1ns/1ps"; printf "%s\n" $(SCAN_SOURCES) $(abspath $(1))/frm_top.v; } > $(1)/files.f
+	$(ICARUS) -g2012 -s frm_scan_tb -c $(1)/files.f -o $(1)/frm_scan.vvp 2> $(1)/compile.log \
+	    || { cat $(1)/compile.log; exit 1; }
+	$(ICARUS_RUN) -n $(1)/frm_scan.vvp +chains=$(1)/chains.txt > $(1)/simulation.log 2>&1; \
+	    echo $$? > $(1)/simulation.status; cat $(1)/simulation.log
+endef
+
+.PHONY: scan-sim scan-sim-bad
+scan-sim:
+	$(call scan_simulation,$(VERIFY_DIR)/scan,)
+	@[ "$$(cat $(VERIFY_DIR)/scan/simulation.status)" = 0 ] && grep -q "^16 passed, 0 failed" $(VERIFY_DIR)/scan/simulation.log
+
+# One scan flop's scan input is tied low in the copy, and exactly one
+# chain must fail.
+scan-sim-bad:
+	$(call scan_simulation,$(VERIFY_DIR)/scan_bad,-f $(SCAN_CUT))
+	@cut=$$(( $$(grep -c "\.SI(1'b0)" $(VERIFY_DIR)/scan_bad/frm_top.v) - $$(grep -c "\.SI(1'b0)" $(VERIFY_NETLIST)) )); \
+	    [ "$$cut" = 1 ] || { echo "missed: the edit tied $$cut scan inputs low"; exit 1; }
+	@[ "$$(cat $(VERIFY_DIR)/scan_bad/simulation.status)" != 0 ] || { echo "missed: the simulation passed"; exit 1; }
+	@grep -q "^15 passed, 1 failed" $(VERIFY_DIR)/scan_bad/simulation.log || { echo "missed: not exactly one chain failed"; exit 1; }
+	@echo "bad scan case failed as expected"
