@@ -477,7 +477,7 @@ def clock_root(layout, driver, pins_of, cell, cache):
     return root
 
 
-def follow(layout, loads, pins_of, net):
+def follow(layout, driver, loads, pins_of, net):
     """The scan inputs and scan outputs that a net reaches through buffers and inverters."""
     reached, todo, seen = [], [net], set()
     while todo:
@@ -495,7 +495,27 @@ def follow(layout, loads, pins_of, net):
                 output = pins_of[cell].get("Y")
                 if output:
                     todo.append(output)
+            elif scan_enabled_gate(layout, driver, pins_of, cell, pin):
+                output = pins_of[cell].get("Y")
+                if output:
+                    todo.append(output)
     return reached
+
+
+def scan_enabled_gate(layout, driver, pins_of, cell, pin):
+    """True for a two-input AND whose other input is scan_en, through buffers: the gate on a scan output."""
+    if not layout["cells"][cell][0].startswith("AND2"):
+        return False
+    other = {"A": "B", "B": "A"}.get(pin)
+    net = pins_of[cell].get(other)
+    while net is not None:
+        head, out = driver.get(net, (None, None))
+        if head == "PIN":
+            return out == "scan_en"
+        if head is None or not is_repeater(layout["cells"][head][0]) or layout["cells"][head][0].startswith(("INV", "CKINV")):
+            return False
+        net = pins_of[head].get("A")
+    return False
 
 
 def read_chain_report(path):
@@ -528,7 +548,7 @@ def check_chains(report, layout, masters, report_path=None):
             continue
         chain, end = [], None
         while True:
-            reached = follow(layout, loads, pins_of, net)
+            reached = follow(layout, driver, loads, pins_of, net)
             if len(reached) != 1:
                 end = f"{len(reached)} branches after {chain[-1] if chain else port}"
                 break
