@@ -507,13 +507,14 @@ def scan_enabled_gate(layout, driver, pins_of, cell, pin):
     if not layout["cells"][cell][0].startswith("AND2"):
         return False
     other = {"A": "B", "B": "A"}.get(pin)
-    net = pins_of[cell].get(other)
+    net, inverted = pins_of[cell].get(other), False
     while net is not None:
         head, out = driver.get(net, (None, None))
         if head == "PIN":
-            return out == "scan_en"
-        if head is None or not is_repeater(layout["cells"][head][0]) or layout["cells"][head][0].startswith(("INV", "CKINV")):
+            return out == "scan_en" and not inverted
+        if head is None or not is_repeater(layout["cells"][head][0]):
             return False
+        inverted ^= layout["cells"][head][0].startswith(("INV", "CKINV"))
         net = pins_of[head].get("A")
     return False
 
