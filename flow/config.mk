@@ -43,11 +43,10 @@ export SYNTH_DONT_USE_CELLS          = $(DONT_USE_CELLS) SDF* ICG* HB*
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Until RTL freeze the outline follows the synthesized area; from then on
-# it is fixed as DIE_AREA and CORE_AREA.
-export CORE_UTILIZATION              = 50
-export CORE_ASPECT_RATIO             = 0.5
-export CORE_MARGIN                   = 2
+# Outline frozen with the RTL: 50% of the synthesized cell and macro area
+# (19,969 um2), 2:1, on the row and site grid.
+export DIE_AREA                      = 0 0 286.623 145.312
+export CORE_AREA                     = 2.052 2.160 284.580 143.100
 export PRE_FLOORPLAN_TCL             = $(FLOW_DIR)dont_use.tcl
 export FOOTPRINT_TCL                 = $(FLOW_DIR)floorplan.tcl
 export POST_FLOORPLAN_TCL            = $(FLOW_DIR)scan_swap.tcl

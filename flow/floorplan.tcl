@@ -17,11 +17,8 @@ proc microns {value} {
 # Outline
 # ---------------------------------------------------------------------------
 
-# The core follows from the synthesized cell and macro area at 50%
-# utilization and a height of half the width (CORE_UTILIZATION and
-# CORE_ASPECT_RATIO); the margin to the die edge is CORE_MARGIN. About
-# 9,000 um2 of cells and 11,938 um2 of SRAMs give a core of about 290 x
-# 145 um.
+# The outline is frozen as DIE_AREA and CORE_AREA: 19,969 um2 of
+# synthesized cells and SRAMs at 50% utilization, 2:1.
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set die_width  [microns [$die dx]]

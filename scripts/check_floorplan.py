@@ -16,6 +16,7 @@ from collections import defaultdict
 UTILIZATION_PCT     = 50
 ASPECT_RATIO        = 2.0          # core width over height
 ASPECT_TOLERANCE    = 0.03
+UTILIZATION_TOLERANCE = 2.0      # points, for a fixed outline
 PIN_LAYERS          = ("M5", "M7")
 ROUTING_LAYERS      = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 DATA_SRAM           = "fakeram_256x128"
@@ -263,10 +264,37 @@ def cell_box(layout, masters, name):
     return place[0], place[1], place[0] + width, place[1] + height
 
 
-def check_utilization(report, layout, masters, settings):
-    value = settings.get("CORE_UTILIZATION")
-    report.item("utilization/setting", value is not None and float(value) == UTILIZATION_PCT,
-                f"CORE_UTILIZATION = {value} (target {UTILIZATION_PCT})")
+def netlist_area(path, masters):
+    """Cell and macro area of a gate-level netlist, from the LEF sizes."""
+    if not path or not os.path.exists(path):
+        raise Unreadable(f"netlist {path} is missing, and a fixed outline is judged against it")
+    area, count = 0.0, 0
+    for match in re.finditer(r"^\s*(\S+)\s+(?:\\\S+|\S+)\s*\(", open(path).read(), re.M):
+        master = masters.get(match[1])
+        if master:
+            width, height = master["size"]
+            area += width * height
+            count += 1
+    if not count:
+        raise Unreadable(f"{path} holds no cell of the libraries")
+    return area
+
+
+def check_utilization(report, layout, masters, settings, netlist=None):
+    fixed = settings.get("CORE_AREA", "").split()
+    x1, y1, x2, y2 = core_box(layout)
+    if fixed:
+        want = [float(value) for value in fixed]
+        area = netlist_area(netlist, masters)
+        share = 100 * area / ((want[2] - want[0]) * (want[3] - want[1]))
+        matches = all(abs(a - b) <= 0.3 for a, b in zip(want, (x1, y1, x2, y2)))
+        report.item("utilization/setting", matches and abs(share - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+                    f"CORE_AREA = {' '.join(fixed)}, rows {'match' if matches else 'differ'}; "
+                    f"synthesized cells and macros {area:.0f} um2, {share:.1f}% of it (target {UTILIZATION_PCT})")
+    else:
+        value = settings.get("CORE_UTILIZATION")
+        report.item("utilization/setting", value is not None and float(value) == UTILIZATION_PCT,
+                    f"CORE_UTILIZATION = {value} (target {UTILIZATION_PCT})")
 
     x1, y1, x2, y2 = core_box(layout)
     ratio = (x2 - x1) / (y2 - y1)
@@ -615,6 +643,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--netlist", help="the synthesized netlist, whose area a fixed outline must suit")
     parser.add_argument("--chains", help="the flow's scan chain report, held to the chains traced in the DEF")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's)")
     options = parser.parse_args()
@@ -627,7 +656,7 @@ def main():
         unknown = sorted({cell[0] for cell in layout["cells"].values()} - masters.keys())
         if unknown:
             raise Unreadable(f"masters with no LEF: {', '.join(unknown[:5])}")
-        check_utilization(report, layout, masters, settings)
+        check_utilization(report, layout, masters, settings, options.netlist)
         check_keepouts(report, layout, masters, settings)
         check_pins(report, layout)
         check_macros(report, layout, masters)

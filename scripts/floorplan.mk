@@ -10,7 +10,7 @@ FLOORPLAN_BAD    := tests/cases/floorplan_bad
 .PHONY: check-floorplan check-floorplan-bad
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk --chains $(FLOORPLAN_CHAINS)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk --netlist $(NETLIST) --chains $(FLOORPLAN_CHAINS)
 
 # The bad case must fail, and on the items that it breaks.
 check-floorplan-bad:
