@@ -57,7 +57,28 @@ def next_scan_inputs(netlist, drivers, loads, net):
                 reached.setdefault((cell, pin), set()).add(inversions)
             elif is_repeater(master) and "Y" in pins:
                 todo.append((pins["Y"], inversions + is_inverter(master)))
+            elif scan_enabled_gate(netlist, drivers, master, pins, pin):
+                todo.append((pins["Y"], inversions))
     return reached
+
+
+def scan_enabled_gate(netlist, drivers, master, pins, pin):
+    """True for a two-input AND whose other input is scan_en through repeaters, not inverted."""
+    if not master.startswith("AND2") or pin not in ("A", "B") or "Y" not in pins:
+        return False
+    net, inversions = pins.get("B" if pin == "A" else "A"), 0
+    while net is not None:
+        cell, out = drivers.get(net, (None, None))
+        if cell == "PORT":
+            return out == "scan_en" and inversions % 2 == 0
+        if cell is None:
+            return False
+        driver_master, driver_pins = netlist.instances[cell]
+        if not is_repeater(driver_master):
+            return False
+        inversions += is_inverter(driver_master)
+        net = driver_pins.get("A")
+    return False
 
 
 def trace_chains(netlist, masters, count):

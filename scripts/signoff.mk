@@ -2,10 +2,10 @@
 # signoff.mk    Target checks that the sign-off command does not make
 # ---------------------------------------------------------------------------
 
+include $(dir $(lastword $(MAKEFILE_LIST)))../tools/sim.mk
+
 PYTHON          ?= python3
 TIMING_EXE      ?= openroad
-ICARUS          ?= iverilog
-ICARUS_RUN      ?= vvp
 VERIFY_THREADS  ?= 2
 
 # ---------------------------------------------------------------------------
@@ -172,17 +172,15 @@ SCAN_SOURCES     = $(CELL_MODELS) $(FRM_ROOT)/rtl/model/fakeram_256x128.sv $(FRM
 SCAN_CUT         = $(VERIFY_CASES)/scan_sim_bad/cut.sed
 
 # Folder and extra netlist edit: the chain table from the layout's own
-# netlist, the simulation copy, its build and its run.
+# netlist, the simulation copy and its run.
 define scan_simulation
 	@mkdir -p $(1)
 	rm -f $(1)/chains.txt $(1)/simulation.log $(1)/simulation.status
 	$(PYTHON) $(FRM_ROOT)/scripts/scan_trace.py --netlist $(VERIFY_NETLIST) --table $(1)/chains.txt
 	sed $(2) -e 's/^\( *[A-Za-z0-9]*_ASAP7_75t_\)\(L\|SL\) /\1R /' \
 	    -e 's/^\( *\)SDF\([HL]x[1-4]\)_ASAP7_75t_R /\1SDF\2_delayed /' $(VERIFY_NETLIST) > $(1)/frm_top.v
-	{ echo "+timescale+1ns/1ps"; printf "%s\n" $(SCAN_SOURCES) $(abspath $(1))/frm_top.v; } > $(1)/files.f
-	$(ICARUS) -g2012 -s frm_scan_tb -c $(1)/files.f -o $(1)/frm_scan.vvp 2> $(1)/compile.log \
-	    || { cat $(1)/compile.log; exit 1; }
-	$(ICARUS_RUN) -n $(1)/frm_scan.vvp +chains=$(1)/chains.txt > $(1)/simulation.log 2>&1; \
+	printf "%s\n" $(SCAN_SOURCES) $(abspath $(1))/frm_top.v > $(1)/files.f
+	$(call sim_run,$(1)/files.f,frm_scan_tb,+chains=$(1)/chains.txt) > $(1)/simulation.log 2>&1; \
 	    echo $$? > $(1)/simulation.status; cat $(1)/simulation.log
 endef
 
@@ -200,3 +198,36 @@ scan-sim-bad:
 	@[ "$$(cat $(VERIFY_DIR)/scan_bad/simulation.status)" != 0 ] || { echo "missed: the simulation passed"; exit 1; }
 	@grep -q "^15 passed, 1 failed" $(VERIFY_DIR)/scan_bad/simulation.log || { echo "missed: not exactly one chain failed"; exit 1; }
 	@echo "bad scan case failed as expected"
+
+# ---------------------------------------------------------------------------
+# Four-state reset simulation
+# ---------------------------------------------------------------------------
+
+XCHECK_DIR       = $(BUILD_DIR)/verify/xcheck
+XCHECK_CUT       = $(VERIFY_CASES)/xcheck_bad/unreset.sed
+
+# The RTL and the testbench's xcheck run in the four-state simulator:
+# folder and RTL edit. The bench fails on any unknown control output from
+# the end of reset.
+define xcheck_simulation
+	@mkdir -p $(1)/rtl
+	rm -f $(1)/simulation.log $(1)/simulation.status
+	for file in $(RTL_SOURCES); do sed -e "" $(2) $$file > $(1)/rtl/$$(basename $$file); done
+	{ grep -v "^-f" rtl/sim_files.f; printf "$(abspath $(1))/rtl/%s\n" $(notdir $(RTL_SOURCES)); cat tb/frm_tb.f; } > $(1)/files.f
+	$(call sim_run,$(1)/files.f,frm_tb,+test=xcheck +seed=1) > $(1)/simulation.log 2>&1; \
+	    echo $$? > $(1)/simulation.status; tail -3 $(1)/simulation.log
+endef
+
+.PHONY: reset-xcheck reset-xcheck-bad
+reset-xcheck:
+	$(call xcheck_simulation,$(XCHECK_DIR)/rtl,)
+	@[ "$$(cat $(XCHECK_DIR)/rtl/simulation.status)" = 0 ] && tail -1 $(XCHECK_DIR)/rtl/simulation.log | grep -q "^BENCH PASS" \
+	    && ! grep -q "BENCH FAIL" $(XCHECK_DIR)/rtl/simulation.log
+
+# The gearbox's output valid flops lose their reset in the copy, and the
+# run must fail on an unknown output.
+reset-xcheck-bad:
+	$(call xcheck_simulation,$(XCHECK_DIR)/bad,-f $(XCHECK_CUT))
+	@! cmp -s $(XCHECK_DIR)/bad/rtl/frm_gearbox.sv rtl/frm_gearbox.sv || { echo "missed: the edit changed nothing"; exit 1; }
+	@grep -q "BENCH FAIL.*unknown" $(XCHECK_DIR)/bad/simulation.log || { echo "missed: no unknown output reported"; exit 1; }
+	@echo "bad reset case failed as expected"
