@@ -217,7 +217,7 @@ high while no word is offered.
 Segments carry packet data in order: segment 0 before segment 15, and a word
 before the next word. A segment with ``fab_valid`` low carries nothing, and
 its other outputs have no meaning. Valid segments need not be contiguous.
-``fab_empty`` has a meaning only where ``fab_eop`` is high, and the unused
+In a valid segment with ``fab_eop`` low, ``fab_empty`` is 0. The unused
 bytes of a last segment have no meaning.
 
 5.2 Segment marks
