@@ -5,7 +5,6 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/sim.mk
 
 PYTHON          ?= python3
-TIMING_EXE      ?= openroad
 VERIFY_THREADS  ?= 2
 
 # ---------------------------------------------------------------------------
@@ -50,7 +49,7 @@ define timing_session
 	CHECK_SDC=$(FRM_ROOT)/constraints/frm_$(2).sdc \
 	CHECK_CLOCKS=$(or $(5),$(VERIFY_CLOCKS)) \
 	CHECK_REPORT=$(abspath $(4)).txt \
-	$(TIMING_EXE) -threads $(VERIFY_THREADS) -no_init -exit $(FRM_ROOT)/scripts/$(3) > $(4).log 2>&1; \
+	$(call timing_run,$(VERIFY_THREADS),$(FRM_ROOT)/scripts/$(3)) > $(4).log 2>&1; \
 	echo $$? > $(4).status
 endef
 
@@ -93,7 +92,7 @@ clock-measure-bad:
 	@mkdir -p $(CLOCK_BAD)
 	CHECK_LEFS="$(call layout_lefs)" CHECK_LIBS="$(call corner_libs,SS)" \
 	CHECK_DEF=$(abspath $(VERIFY_DEF)) BAD_DEF=$(abspath $(CLOCK_BAD))/late_sram.def \
-	$(TIMING_EXE) -threads $(VERIFY_THREADS) -no_init -exit $(VERIFY_CASES)/clock_bad/break.tcl \
+	$(call timing_run,$(VERIFY_THREADS),$(VERIFY_CASES)/clock_bad/break.tcl) \
 	    > $(CLOCK_BAD)/break.log 2>&1 || { tail $(CLOCK_BAD)/break.log; exit 1; }
 	$(call timing_session,SS,func,clock_measure.tcl,$(CLOCK_BAD)/clock_SS,propagated,$(CLOCK_BAD)/late_sram.def,none)
 	@cat $(CLOCK_BAD)/clock_SS.txt
