@@ -13,6 +13,7 @@ include model/model.mk
 include model/murphi/model.mk
 include scripts/floorplan.mk
 include scripts/signoff.mk
+include flow/views.mk
 
 SIGNOFF_CONFIG ?= signoff/frm.toml
 SIGNOFF_OUT    ?= build/signoff

@@ -40,7 +40,11 @@ if {$test_ports_held} {
 # Drivers, loads and derates
 # ---------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view for integration is written without input drivers, since a
+# driver on a clock port would be counted into every arc of the view.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

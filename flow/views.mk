@@ -1,0 +1,23 @@
+# ---------------------------------------------------------------------------
+# views.mk    Hand-off views of the routed block
+# ---------------------------------------------------------------------------
+
+VIEW_DIR      ?= $(BUILD_DIR)/views
+VIEW_TIMING    = $(addprefix view-timing-,$(VERIFY_CORNERS))
+VIEW_FILES     = $(addprefix view-files-,$(VERIFY_MODES))
+VIEW_STEMS     = $(foreach corner,$(VERIFY_CORNERS),$(VIEW_DIR)/timing_$(corner)) \
+                 $(foreach mode,$(VERIFY_MODES),$(VIEW_DIR)/files_$(mode))
+
+# Liberty at each corner, constraints of each mode, abstract, netlist,
+# parasitics and GDS, all from the final layout.
+.PHONY: views $(VIEW_TIMING) $(VIEW_FILES)
+views: $(VIEW_TIMING) $(VIEW_FILES)
+	cp $(RESULTS)/6_final.spef $(VIEW_DIR)/frm_top.spef
+	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/frm_top.gds
+	$(call collect_sessions,$(VIEW_STEMS))
+
+$(VIEW_TIMING): view-timing-%: $(RESULTS)/6_final.gds
+	$(call timing_session,$*,func,../flow/view_timing.tcl,$(VIEW_DIR)/timing_$*,propagated,$(RESULTS)/6_final.def,$(RESULTS)/6_final.spef)
+
+$(VIEW_FILES): view-files-%: $(RESULTS)/6_final.gds
+	$(call timing_session,SS,$*,../flow/view_files.tcl,$(VIEW_DIR)/files_$*,propagated,$(RESULTS)/6_final.def,$(RESULTS)/6_final.spef)
