@@ -17,6 +17,7 @@ include flow/views.mk
 
 SIGNOFF_CONFIG ?= signoff/frm.toml
 SIGNOFF_OUT    ?= build/signoff
+SIGNOFF_CORES  ?= 8
 PLACED_DEF      = $(RESULTS)/3_place.def
 
 # ---------------------------------------------------------------------------
@@ -53,9 +54,20 @@ test:
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Rebuilds the level to GDS, then runs the sign-off command and the
-# project's own target checks.
-.PHONY: signoff
+# Rebuilds the level to GDS, runs the sign-off command with its record,
+# then the project's own target checks, each beside its bad case, and
+# writes the hand-off views. Every step runs; any failure fails the target.
+OWN_CHECKS = reset-xcheck reset-xcheck-bad scan-sim scan-sim-bad \
+             clock-measure clock-measure-bad hold-report hold-report-bad \
+             cell-targets cell-targets-bad check-floorplan views
+
+.PHONY: signoff signoff-own
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/frm
-	scripts/run_steps.sh clock-measure hold-report cell-targets scan-sim
+	scripts/run_steps.sh signoff-run signoff-own
+
+.PHONY: signoff-run
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/frm
+
+signoff-own:
+	scripts/run_steps.sh $(OWN_CHECKS)

@@ -136,13 +136,23 @@ foreach clock $tree_clocks {
 # SDFH and SDFL have only QN, whose Liberty function equals D, so a chain
 # keeps the polarity of its data. scan_out is the last flop ANDed with
 # scan_en, so it stays low in functional mode as the RTL's tie cell held it.
-set gate_master  [$db findMaster AND2x2_ASAP7_75t_R]
-set scan_enable  [[$block findBTerm scan_en] getNet]
+set gate_master   [$db findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set scan_enable   [[$block findBTerm scan_en] getNet]
 
+# Each scan input gets its own buffer here, since port buffering leaves
+# out some ports that reach a single flop. It is kept from buffer removal
+# as dont_touch.
 set index 0
 foreach chain $chain_list {
     lassign $chain clock ordered
-    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    [$buffer findITerm A] connect [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$buffer findITerm Y] connect $previous
+    $buffer setLocation {*}[[lindex $ordered 0] getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     foreach inst $ordered {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
