@@ -17,7 +17,9 @@ of four receive ports of the bridge, and each copy is the same layout.
 2. Views
 ========
 
-``make views`` builds the hand-off views below from a clean checkout.
+``make views`` writes the hand-off views below into ``build/frm/views`` from
+the final layout, which ``make final`` builds from a clean checkout. The
+views are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -25,19 +27,27 @@ of four receive ports of the bridge, and each copy is the same layout.
 
    * - View
      - Content
-   * - GDS
+   * - ``frm_top.gds``
      - routed layout with fill, cells kept as instances
-   * - LEF
-     - abstract with pins on M5 and M7 along the south edge and supply pins
-       on the top straps
-   * - Liberty
-     - timing views at SS, TT and FF, each written in a session of its own
-   * - Netlist
-     - routed Verilog netlist with scan stitched
-   * - SPEF
-     - parasitics of the routed layout
-   * - SDC
-     - ``frm_func.sdc`` and ``frm_shift.sdc``
+   * - ``frm_top.lef``
+     - abstract, 290.520 x 145.260 um, with pins on M5 and M7 along the
+       south edge and every used layer blocked over the die
+   * - ``frm_top_SS.lib``, ``frm_top_TT.lib``, ``frm_top_FF.lib``
+     - functional-mode timing views from extracted parasitics, each written
+       in a session with its own corner alone, so that the fast view never
+       takes the slow delays. The input ports carry no driver in these views.
+   * - ``frm_top.v``
+     - routed netlist with scan stitched, without taps, fill and decaps
+   * - ``frm_top.spef``
+     - parasitics of the routed layout. One set of RC rules serves every
+       corner.
+   * - ``frm_top_func.sdc``, ``frm_top_shift.sdc``
+     - constraints of each mode, written with every port budget resolved to
+       a number, so that they need none of the block's own Tcl
+
+The port budgets count from the mean clock arrival at the port registers.
+The written constraints therefore name a register clock pin as the
+reference of each port delay.
 
 3. Clocks
 =========

@@ -333,9 +333,22 @@ gearbox remembers an open output packet so that a core reset can close it.
 -----------
 
 Standard cells were estimated at 7,500 um2 after scan, tree and repair, and
-the macros take 11,938 um2 (eight of 1,404.5 um2 and one of 702.2 um2). At
-50% utilization the core is about 39,000 um2, a 2:1 outline of about 280 x
-140 um. The outline is set from the measured cell area at RTL freeze.
+the macros take 11,938 um2 (eight of 1,404.5 um2 and one of 702.2 um2). The
+outline was fixed at RTL freeze (section 13) from the synthesized netlist,
+whose 8,031 um2 of standard cells and 11,938 um2 of macros fill 50% of the
+core. The core lies on the row and site grid, and the die is exactly 2:1.
+The frozen outline is given in the following table.
+
+=======  ===================  ==========  =================
+Outline  Size (um)            Area (um2)  Width over height
+=======  ===================  ==========  =================
+Die      290.520 x 145.260    42,201      2.000
+Core     282.528 x 140.940    39,819      2.005
+=======  ===================  ==========  =================
+
+The core starts 4.050 um from the west edge and 2.160 um from the south
+edge of the die. Scan, the clock trees and repair raise the placed
+utilization to about 55%.
 
 6.2 Macros and logic
 --------------------
@@ -803,3 +816,18 @@ power. Each review finding has its run, as the design review lists. The
 reference model in ``model/`` is written from the same specification and
 gives the expected stream and counters for the vector scenarios in
 ``tests/cases/``.
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit ``f37370d`` with ``STAT_CHANNELS`` = 8, and the
+outline of section 6.1 is fixed with it as ``DIE_AREA`` and ``CORE_AREA`` in
+the flow settings. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is listed in the following table with that
+reason.
+
+======  ======================================  ================================
+Commit  Change                                  Reason
+======  ======================================  ================================
+(none)
+======  ======================================  ================================
