@@ -44,9 +44,10 @@ export SYNTH_DONT_USE_CELLS          = $(DONT_USE_CELLS) SDF* ICG* HB*
 # ---------------------------------------------------------------------------
 
 # Outline frozen with the RTL: 50% of the synthesized cell and macro area
-# (19,969 um2), 2:1, on the row and site grid.
-export DIE_AREA                      = 0 0 286.623 145.312
-export CORE_AREA                     = 2.052 2.160 284.580 143.100
+# (19,969 um2), on the row and site grid. The die is exactly 2:1 and the
+# core within 0.3% of it.
+export DIE_AREA                      = 0 0 290.520 145.260
+export CORE_AREA                     = 4.050 2.160 286.578 143.100
 export PRE_FLOORPLAN_TCL             = $(FLOW_DIR)dont_use.tcl
 export FOOTPRINT_TCL                 = $(FLOW_DIR)floorplan.tcl
 export POST_FLOORPLAN_TCL            = $(FLOW_DIR)scan_swap.tcl
