@@ -38,6 +38,9 @@ signoff-early: place
 
 CI_STEPS = model-test \
            signoff-function \
+           reset-xcheck \
+           reset-xcheck-bad \
+           cell-targets-bad \
            place \
            equiv \
            equiv-bad \
