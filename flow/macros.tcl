@@ -107,13 +107,18 @@ proc top_row_y {height} {
 # ---------------------------------------------------------------------------
 
 # SRAMs 2j and 2j+1 form pair j over the pins of segments 4j to 4j+3. The
-# west one is mirrored, so both pin edges (west edge, M4) face a 12 um
-# channel centred on the pair's pins: 2 um of halo on each side and 8 um
-# of rows for the write registers, read capture and hold buffers.
-set channel [expr {round(12.0 * $dbu)}]
+# west one is mirrored, so both pin edges (west edge, M4) face a 16 um
+# channel centred on the pair's pins: 2 um of halo on each side and 12 um
+# of rows for the write registers, read capture and hold buffers. With
+# 12 um the global routes overflowed at the top of the two west channels.
+set channel [expr {round(16.0 * $dbu)}]
 set width   [[$sram(0) getMaster] getWidth]
 set height  [[$sram(0) getMaster] getHeight]
-set top_y   [top_row_y $height]
+# The row stands about 5 um below the core's north edge. The SRAMs' control
+# pins are at the top of their pin edges, and the corridor above the row
+# carries the nets to them and across the row on M2 and M4.
+set corridor [expr {round(4.0 * $dbu)}]
+set top_y   [top_row_y [expr {$height + $corridor}]]
 
 proc place {inst x y orientation} {
     place_macro -macro_name [$inst getName] \
@@ -161,7 +166,7 @@ set descriptor_width  [[$descriptor getMaster] getWidth]
 set descriptor_height [[$descriptor getMaster] getHeight]
 place $descriptor \
     [snap_x [expr {[[$sram(0) getBBox] xMin] - 2 * $halo - $descriptor_width}]] \
-    [top_row_y $descriptor_height] R0
+    [top_row_y [expr {$descriptor_height + $corridor}]] R0
 
 # ---------------------------------------------------------------------------
 # Keep-outs between SRAM backs
@@ -182,8 +187,17 @@ for {set index 0} {$index < 8} {incr index} {
     set west_box [$west getBBox]
     set east_box [$east getBBox]
     set low_y    [expr {max([$west_box yMin], [$east_box yMin]) - $halo}]
-    odb::dbBlockage_create $block [$west_box xMax] $low_y [$east_box xMin] [$core yMax]
+    set high_y   [expr {min([$west_box yMax], [$east_box yMax])}]
+    odb::dbBlockage_create $block [$west_box xMax] $low_y [$east_box xMin] $high_y
 }
+
+# The corridor takes no logic, so that its tracks stay free for routing.
+# The blockage is soft, since the taps of its rows must stay.
+set row_west [[$descriptor getBBox] xMin]
+set row_east [[$sram(7) getBBox] xMax]
+set blockage [odb::dbBlockage_create $block [expr {$row_west - $halo}] [[$sram(0) getBBox] yMax] \
+    [expr {$row_east + $halo}] [$core yMax]]
+$blockage setSoft
 
 # ---------------------------------------------------------------------------
 # Macro check
