@@ -41,6 +41,10 @@ views are listed in the following table.
    * - ``frm_top.spef``
      - parasitics of the routed layout. One set of RC rules serves every
        corner.
+   * - ``frm_top.odb``
+     - routed database of the final layout
+   * - ``frm_top_pins.txt``
+     - pin order from west to east, with direction, layer and place
    * - ``frm_top_func.sdc``, ``frm_top_shift.sdc``
      - constraints of each mode, written with every port budget resolved to
        a number, so that they need none of the block's own Tcl

@@ -9,11 +9,13 @@ VIEW_STEMS     = $(foreach corner,$(VERIFY_CORNERS),$(VIEW_DIR)/timing_$(corner)
                  $(foreach mode,$(VERIFY_MODES),$(VIEW_DIR)/files_$(mode))
 
 # Liberty at each corner, constraints of each mode, abstract, netlist,
-# parasitics and GDS, all from the final layout.
+# parasitics, GDS, routed database and pin order, all from the final layout.
 .PHONY: views $(VIEW_TIMING) $(VIEW_FILES)
 views: $(VIEW_TIMING) $(VIEW_FILES)
 	cp $(RESULTS)/6_final.spef $(VIEW_DIR)/frm_top.spef
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/frm_top.gds
+	cp $(RESULTS)/6_final.odb $(VIEW_DIR)/frm_top.odb
+	$(PYTHON) $(FRM_ROOT)/scripts/pin_order.py --def $(RESULTS)/6_final.def --output $(VIEW_DIR)/frm_top_pins.txt
 	$(call collect_sessions,$(VIEW_STEMS))
 
 $(VIEW_TIMING): view-timing-%: $(RESULTS)/6_final.gds
