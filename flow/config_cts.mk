@@ -39,3 +39,4 @@ export POST_CTS_TCL                  = $(FLOW_DIR)cts_done.tcl
 # constraints; 10 ps more covers the estimate and the routing detours.
 export SETUP_SLACK_MARGIN            = 0
 export HOLD_SLACK_MARGIN             = 10
+export PORT_HOLD_MARGIN              = 35

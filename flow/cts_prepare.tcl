@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
     set pin [$inst findITerm clk]
     set net [$pin getNet]
     if {$net eq "NULL"} {
-        utl::error FLW 950 "SRAM [$inst getName] has no clock net."
+        utl::error FLW 942 "SRAM [$inst getName] has no clock net."
     }
     lappend sram_clock_pins [list [$inst getName] [$net getName]]
     $pin disconnect

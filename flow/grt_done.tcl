@@ -33,7 +33,7 @@ estimate_parasitics -global_routing
 
 # Hold cells are weak drivers, and two that drove long wires in an SRAM
 # channel broke the slew limit after hold repair.
-repair_setup_and_hold $::env(REPORTS_DIR)/5_1_hold_buffers.txt
+repair_setup_and_hold $::env(REPORTS_DIR)/5_1_hold_buffers.txt -global_routing
 repair_slew_and_load
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

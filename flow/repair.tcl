@@ -215,9 +215,35 @@ proc align_falling_registers {estimate} {
 # Repair
 # ---------------------------------------------------------------------------
 
+# In shift mode the data ports count from a register on scan_clk, whose
+# path runs through the test clock mux. At SS its derate costs the port
+# registers about 20 ps of hold slack that the functional constraints do
+# not show, so each register behind a data input is given PORT_HOLD_MARGIN
+# by delay cells ahead of it.
+proc pad_port_hold {margin estimate} {
+    set ports [get_ports {rx_* fab_ready ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hready ahb_hwdata*}]
+    for {set round 0} {$round < 6} {incr round} {
+        set pins {}
+        foreach path [find_timing_paths -from $ports -path_delay min -slack_max $margin \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            lappend pins [get_full_name [get_property $path endpoint]]
+        }
+        if {![llength $pins]} {
+            return
+        }
+        utl::info FLW 959 "Port hold round $round: [llength $pins] registers under $margin ps."
+        foreach pin $pins {
+            insert_buffer -load_pins [get_pins $pin] -buffer_cell HB1xp67_ASAP7_75t_R \
+                -buffer_name port_hold -net_name port_hold
+        }
+        estimate_parasitics $estimate
+    }
+    utl::warn FLW 957 "Port registers still under $margin ps of hold slack after six rounds."
+}
+
 # Setup is repaired first without the hold cells. Hold repair then may use
 # HB1xp67 to HB4xp67, and every instance that it adds is a hold buffer.
-proc repair_setup_and_hold {report_file} {
+proc repair_setup_and_hold {report_file {estimate -placement}} {
     set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
     set classes [hold_endpoint_classes $::env(HOLD_SLACK_MARGIN)]
@@ -227,6 +253,7 @@ proc repair_setup_and_hold {report_file} {
     set classes [dict merge [hold_endpoint_classes $::env(HOLD_SLACK_MARGIN)] $classes]
     unset_dont_use $hold_cells
     repair_timing_helper -hold
+    pad_port_hold $::env(PORT_HOLD_MARGIN) $estimate
     set_dont_use $hold_cells
 
     name_hold_buffers $classes $report_file
