@@ -356,7 +356,7 @@ utilization to about 55%.
 All pins sit on the south edge, so the compaction and packer span the edge
 and the SRAMs sit behind them. The eight data SRAMs stand in a row along the
 north edge, upright, in four mirrored pairs whose pin edges face a shared
-channel of 16 um. The row stands 5 um below the core's north edge, and the
+channel of 16 um. The row stands about 5 um below the core's north edge, and the
 corridor above it takes no logic. Each SRAM has its control pins at the top
 of its pin edge, so the corridor carries the nets to them and the wires that
 cross the row on M2 and M4, while M6 alone crosses over the SRAMs. Each SRAM sits over the pins of its two output

@@ -164,9 +164,22 @@ for {set pair 0} {$pair < 4} {incr pair} {
 set halo [expr {round(2.0 * $dbu)}]
 set descriptor_width  [[$descriptor getMaster] getWidth]
 set descriptor_height [[$descriptor getMaster] getHeight]
+# Its top is the first place on the rows and M4 tracks at or above the
+# data SRAMs' top, so that the whole row keeps to the north edge.
+set descriptor_y [expr {$top_y + $height - $descriptor_height}]
+set offset [expr {($descriptor_y - [$core yMin]) % $row_height}]
+if {$offset} {
+    set descriptor_y [expr {$descriptor_y + $row_height - $offset}]
+}
+while {$descriptor_y % $m4_pitch != 0} {
+    set descriptor_y [expr {$descriptor_y + $row_height}]
+}
+if {$descriptor_y + $descriptor_height > [$core yMax]} {
+    utl::error FLW 917 "Descriptor SRAM at y $descriptor_y leaves the core."
+}
 place $descriptor \
     [snap_x [expr {[[$sram(0) getBBox] xMin] - 2 * $halo - $descriptor_width}]] \
-    [top_row_y [expr {$descriptor_height + $corridor}]] R0
+    $descriptor_y R0
 
 # ---------------------------------------------------------------------------
 # Keep-outs between SRAM backs
