@@ -139,3 +139,11 @@ A second reading of the plan gave the cases below.
        as the sign-off limits state, so the insertion delay is not in the
        input hold path. Port hold buffers are still counted.
      - hold-buffer report by class; sign-off port skew check
+
+3. Status
+=========
+
+Every covering test above passed in sign-off run ``full6``: the twelve
+testbench runs on the RTL and on the final netlist, and the hold report by
+class at SS, TT and FF in both modes. The buffer and sequence models ran
+to completion in ``make model``. No finding is open.

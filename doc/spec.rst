@@ -353,22 +353,23 @@ utilization to about 55%.
 6.2 Macros and logic
 --------------------
 
-All pins sit on the south edge, so the compaction and packer span the edge
-and the SRAMs sit behind them. The eight data SRAMs stand in a row along the
-north edge, upright, in four mirrored pairs whose pin edges face a shared
-channel of 16 um. The row stands about 5 um below the core's north edge, and the
-corridor above it takes no logic. Each SRAM has its control pins at the top
-of its pin edge, so the corridor carries the nets to them and the wires that
-cross the row on M2 and M4, while M6 alone crosses over the SRAMs. Each SRAM sits over the pins of its two output
-segments, so read data fall straight to their pins. The descriptor SRAM
-closes the row at its west end, next to the packer control. Lane decode, CRC
-and compaction fill the west region behind the lane pins, and the statistics
-sit north of them. The compacted stream runs east along the south band to
-the eight packer slices, one below each SRAM. Each slice's write registers
-and each SRAM's read capture sit in the pair's channel. The reader's control
-is at the west end of the band, and the gearbox slices lie between the
-channels and the output pins. The AHB-Lite slave sits at the east end behind
-its pins and reads counters through registered hops with wait states.
+All pins sit on the south edge, so the compaction and packer span the edge and
+the SRAMs sit behind them. The eight data SRAMs stand in a row along the north
+edge, upright, in four mirrored pairs whose pin edges face a shared channel of
+16 um. The row stands about 5 um below the core's north edge, and the corridor
+above it takes no logic. Each SRAM has its control pins at the top of its pin
+edge, so the corridor carries the nets to them and the wires that cross the
+row on M2 and M4, while M6 alone crosses over the SRAMs. Each SRAM sits over
+the pins of its two output segments, so read data fall straight to their pins.
+The descriptor SRAM closes the row at its west end, next to the packer
+control. Lane decode, CRC and compaction fill the west region behind the lane
+pins, and the statistics sit north of them. The compacted stream runs east
+along the south band to the eight packer slices, one below each SRAM. Each
+slice's write registers and each SRAM's read capture sit in the pair's
+channel. The reader's control is at the west end of the band, and the gearbox
+slices lie between the channels and the output pins. The AHB-Lite slave sits
+at the east end behind its pins and reads counters through registered hops
+with wait states.
 
 6.3 Pins
 --------

@@ -3,3 +3,12 @@ p1,dd1f325,place,16,63984,14842,10363,54.1,0.5,0,,,,first full-size placement; s
 p2,9e5f410,place,8,59139,13938,9640,54.2,14.4,0,,,,STAT_CHANNELS set to 8; synthesis 51090 cells
 r5,0172e14,route,8,63879,13938,10045,,24.1,0,3.3,234,0,route run 5: sign-off slack and electrical pass; overflow against derated capacity only
 full1,d8c0e3f,signoff,8,63879,13938,10045,,24.1,0,3.1,,0,whole sign-off: timing, LVS, DRC pass; gatesim, power, ir, mutants, record open
+full2,237e48c,signoff,8,64346,13938,10061,55.2,8.8,0,7.8,132,0,gated scan outputs: gatesim power ir pass; electrical fails on scan_in[10]; first own checks all pass
+full3,410c150,signoff,8,64440,13938,10050,55.2,18.6,0,1.8,132,0,die 2:1 and scan inputs buffered: open on mutants alone; first record
+grt1-a,,global route,8,,,,55,2.9,0,19.5,18,0,16 um SRAM channels
+grt1-c,,global route,8,,,,55,13.2,0,11.8,59,0,SRAM row 5 um below the core edge
+grt1-f,,global route,8,,,,55,17.1,0,14.4,12,0,16 um channels and M6 at 10%
+grt1-b,,global route,8,,,,55,10.2,0,15.2,4,0,16 um channels and routing corridor with soft blockage: taken
+full4,1258eaf,signoff,8,,13938,9927,,12.5,0,-4.9,3,0,hold in shift mode at SS misses on 38 lane registers
+full5,b0a53b8,signoff,8,64114,13938,10017,55.2,9.8,0,3.3,3,0,port registers padded to 35 ps: open on mutants; descriptor SRAM 6.06 um below the edge
+full6,ce99ff5,signoff,8,64258,13938,10034,55.2,22.7,0,7.4,5,0,make signoff: open on mutants alone; every own check passes
