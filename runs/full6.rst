@@ -61,5 +61,11 @@ the derated capacity on 5 edges, all with free tracks, and detailed
 routing had no violation. The skew of clk_core at SS, 76.1 ps against
 80 ps, is the closest figure to its limit.
 
+``make signoff`` was then repeated from a clean checkout of commit
+``1e225c8`` with an empty build folder and an empty home folder. It took 27
+minutes on 8 threads and gave the same verdict and figures to the last digit
+(setup 0.022657 ns, hold 0.007367 ns), and it left ``runs/signoff.csv``
+unchanged. Every own check passed again.
+
 Not run here: the protocol models (``make model``, run apart on the
 unchanged model sources, all four runs complete in under 90 s).
