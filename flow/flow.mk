@@ -52,11 +52,13 @@ orfs_value     = $(patsubst $(1):%,%,$(shell MAKEFLAGS= $(ORFS_MAKE) print-$(1))
 
 # A stage runs again only when the content of its inputs or settings
 # changes: each stamp holds a hash and is rewritten only when that differs.
-# The earlier stage that made an input comes first.
+# File names are left out of the hash, so that a build folder moved to
+# another checkout is still current. The earlier stage that made an input
+# comes first.
 define content_stamp
 $(STAMP_DIR)/$(1).sha: FORCE | $(4)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@{ sha256sum $(2) | cut -d ' ' -f 1; echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
