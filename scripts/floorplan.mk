@@ -23,3 +23,31 @@ check-floorplan-bad:
 	    grep -q "^FAIL $$item:" build/checks/floorplan_bad.txt || { echo "missed: $$item"; exit 1; }; \
 	done
 	@echo "bad floorplan case failed as expected"
+
+# ---------------------------------------------------------------------------
+# Size by unit
+# ---------------------------------------------------------------------------
+
+UNIT_SIZE_NETLIST ?= $(NETLIST)
+UNIT_SIZE_LAYOUT  ?= $(wildcard $(RESULTS)/6_final.v)
+UNIT_SIZE_BAD     := tests/cases/unit_size_bad
+
+.PHONY: unit-size unit-size-bad
+
+# Synthesized netlist by unit, at the synthesis corner's Liberty areas,
+# and the cells that layout added where a routed netlist exists
+unit-size:
+	@mkdir -p $(BUILD_DIR)
+	$(PYTHON) scripts/unit_size.py --netlist $(UNIT_SIZE_NETLIST) --liberty $(call orfs_value,LIB_FILES) \
+	    $(if $(UNIT_SIZE_LAYOUT),--layout $(UNIT_SIZE_LAYOUT)) --output $(BUILD_DIR)/unit_size.txt
+
+# The bad case must fail on its unparsed statement and its unknown cell.
+unit-size-bad:
+	@mkdir -p $(BUILD_DIR)/checks
+	! $(PYTHON) scripts/unit_size.py --netlist $(UNIT_SIZE_BAD)/frm_top.v --liberty $(call orfs_value,LIB_FILES) \
+	    > $(BUILD_DIR)/checks/unit_size_bad.txt
+	@cat $(BUILD_DIR)/checks/unit_size_bad.txt
+	@for item in netlist/unparsed liberty/missing; do \
+	    grep -q "^FAIL $$item:" $(BUILD_DIR)/checks/unit_size_bad.txt || { echo "missed: $$item"; exit 1; }; \
+	done
+	@echo "bad unit size case failed as expected"
