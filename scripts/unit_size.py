@@ -269,8 +269,7 @@ def rst_table(header, rows):
                  for index, (value, width) in enumerate(zip(values, widths))]
         return "  ".join(cells).rstrip()
 
-    return "\n".join([rule, line(header), rule] + [line(row) for row in rows[:-1]]
-                     + [rule, line(rows[-1]), rule])
+    return "\n".join([rule, line(header), rule] + [line(row) for row in rows] + [rule])
 
 
 def unit_table(instances, cells, assigned, named):
