@@ -19,9 +19,11 @@ Errored packets and packets that do not fit are dropped whole. A 32-bit
 AHB-Lite slave reads per-channel statistics. The PCS, with lane deskew, is
 outside the block.
 
-The block is one flat level, ``frm``, with top module ``frm_top``. At about
-48,000 cells and nine macros a hierarchy would add views and budgets without
-shortening any run, so the sign-off timing of the level is its flat timing.
+The block is one flat level, ``frm``, with top module ``frm_top``. Its
+planned size, corrected after synthesis, is about 51,000 synthesized and
+64,000 placed cells with nine SRAM macros (section 6.1). At that size a
+hierarchy would add views and budgets without shortening any run, so the
+sign-off timing of the level is its flat timing.
 The ports, the register map and every rule that is visible outside the block
 are in the interface specification. This document gives the structure behind
 them, with the sizes and margins that follow from the statement of work.
@@ -30,8 +32,7 @@ them, with the sizes and margins that follow from the statement of work.
 ==================
 
 The sizes below follow from the statement of work and from the minimum
-packet of 64 bytes used for line-card buffer arithmetic in the lecture notes
-on the design of big fast routers.
+packet of 64 bytes in Design of Big, Fast Routers, section 10.2.
 
 .. list-table::
    :header-rows: 1
@@ -49,17 +50,21 @@ on the design of big fast routers.
      - one write slot and one read slot per ``clk_fab`` cycle, 1024 bit each,
        equal to the line rate
    * - Minimum packet
-     - 64 bytes = 8 data blocks; with its combined EOP/SOP word 9 blocks, so
-       at most 7.11 data blocks per cycle
+     - 64 bytes = 8 data blocks, 9 blocks with the combined EOP/SOP word,
+       so at most 7.11 data blocks per cycle
    * - Descriptors
-     - only packets of 8 or more segments take one, so at most 2 end in a
-       word of 16 segments, and 256 words need at most 512 entries; 2 entries
-       per word of the 256 x 64 SRAM
+     - at most 512 entries, 2 in each word of the 256 x 64 SRAM. Only
+       packets of 8 or more segments take one, so at most 2 end in a word
+       of 16 segments.
    * - Statistics
      - ``STAT_CHANNELS`` + 1 sets of a 32-bit packet, a 48-bit byte and a
-       32-bit error counter, in flops
+       32-bit error counter, in flops, with ``STAT_CHANNELS`` = 8
+   * - Cells
+     - about 51,000 synthesized and 64,000 placed (section 6.1), against a
+       first estimate of 48,000 placed and a sign-off ceiling of 96,000
    * - Flip-flops
-     - about 12,500 estimated; 16 chains of 1,000 hold at most 16,000
+     - about 14,000 (section 6.1), first estimated at 12,500. The 16 chains
+       of at most 1,000 flops hold up to 16,000.
 
 The buffer holds 256 words. At the line rate a full buffer drains in 256
 ``clk_fab`` cycles, 512 ns.
@@ -329,13 +334,86 @@ gearbox remembers an open output packet so that a core reset can close it.
 6. Floorplan
 ============
 
-6.1 Outline
+6.1 Size
+--------
+
+The first estimate put the block at about 48,000 placed cells, 12,500 flops
+and 7,500 um2 of standard cells after scan, clock trees and repair, with
+nine SRAM macros. Cell counts were estimates, and the statistics channel
+count was left open between 8 and 24. With ``STAT_CHANNELS`` at 8, the
+bottom of that range, the frozen RTL is larger than the estimate, so the
+planned size is corrected to the figures below. No logic was added or
+removed to meet the first estimate, and the sign-off ceiling of 96,000 cells
+is unchanged. The following table compares the estimate with synthesis and
+with the routed block of run ``full6``.
+
+=========================  ====================  ===========  =================
+Figure                     First estimate        Synthesized  Routed, ``full6``
+=========================  ====================  ===========  =================
+Standard cells             48,000 placed              51,090             64,258
+Flip-flops                 12,500                     13,938             13,938
+Standard-cell area (um2)   7,500 after layout          8,031             10,034
+SRAM macros                9                               9                  9
+=========================  ====================  ===========  =================
+
+The synthesized netlist is split by unit in the following table, which
+``make unit-size`` (``scripts/unit_size.py``) wrote from the synthesis of
+the frozen RTL (commit ``f37370d``, ``STAT_CHANNELS`` = 8) with the areas of
+the slow-corner Liberty that synthesis used. Only registers, clock gates and
+macros keep the instance name of their unit. Every other cell is counted
+with the unit whose registers or output ports its fan-out reaches, and the
+column "Without prefix" gives how many cells of the row were placed that
+way. A cell whose fan-out reaches registers of two or more units is counted
+in a row of its own. The nine macros, 11,695.5 um2 in their Liberty view, are
+left out.
+
+=================================  ======  ==============  ======  ==========
+Unit                                Cells  Without prefix   Flops  Area (um2)
+=================================  ======  ==============  ======  ==========
+Lane decode                         2,205             986   1,218       459.0
+CRC-24                              6,671           6,571     100       919.5
+Compaction                          2,754           1,673   1,079       474.2
+Packer control, descriptors         3,818           2,758   1,060       572.3
+Packer slices (8)                  13,043          10,643   2,400     1,850.7
+Reader                              4,233           2,696   1,537       744.8
+Gearbox                             9,287           4,237   5,018     1,917.4
+Statistics                          6,757           5,285   1,462       963.8
+AHB-Lite                              216             165      51        29.5
+Clock, reset and test logic            50              23      13         5.9
+Logic shared by two or more units   2,056           2,056       0        93.6
+Total                              51,090          37,093  13,938     8,031.0
+=================================  ======  ==============  ======  ==========
+
+Layout adds the cells in the following table, which the same target wrote
+from the routed netlist of run ``full6``.
+
+=====================================  =======  ==========
+Cells added in layout                    Cells  Area (um2)
+=====================================  =======  ==========
+hold buffers                             6,154       363.8
+repair buffers and inverters             6,032       428.5
+repair remapped logic                    1,063       107.4
+clock tree buffers                         455       103.5
+port buffers                               642        46.8
+scan input buffers and output gates         32         2.6
+tie cells                                   18         0.8
+synthesized cells removed or replaced   -1,228
+Change from synthesis                  +13,168
+=====================================  =======  ==========
+
+Synthesis alone is 3,090 cells over the estimate for the placed block, and
+most of the difference lies in layout, where hold repair adds 6,154 small
+hold cells and timing repair 7,095 buffers, inverters and remapped gates.
+The flops exceed their estimate by 1,438. The gearbox holds the largest
+share of them, 5,018, in three skid words and the output register of 1,248
+flops each.
+
+6.2 Outline
 -----------
 
-Standard cells were estimated at 7,500 um2 after scan, tree and repair, and
-the macros take 11,938 um2 (eight of 1,404.5 um2 and one of 702.2 um2). The
-outline was fixed at RTL freeze (section 13) from the synthesized netlist,
-whose 8,031 um2 of standard cells and 11,938 um2 of macros fill 50% of the
+The macros take 11,938 um2 in their abstracts (eight of 1,404.5 um2 and one
+of 702.2 um2). The outline was fixed at RTL freeze (section 13) so that the
+8,031 um2 of synthesized standard cells and the macros fill 50% of the
 core. The core lies on the row and site grid, and the die is exactly 2:1.
 The frozen outline is given in the following table.
 
@@ -348,9 +426,9 @@ Core     282.528 x 140.940    39,819      2.005
 
 The core starts 4.050 um from the west edge and 2.160 um from the south
 edge of the die. Scan, the clock trees and repair raise the placed
-utilization to about 55%.
+utilization to 55.2% in run ``full6``.
 
-6.2 Macros and logic
+6.3 Macros and logic
 --------------------
 
 All pins sit on the south edge, so the compaction and packer span the edge and
@@ -371,7 +449,7 @@ slices lie between the channels and the output pins. The AHB-Lite slave sits
 at the east end behind its pins and reads counters through registered hops
 with wait states.
 
-6.3 Pins
+6.4 Pins
 --------
 
 The 1,919 pins alternate between M5 and M7 along the south edge in the order
@@ -825,7 +903,7 @@ gives the expected stream and counters for the vector scenarios in
 ==============
 
 The RTL is frozen at commit ``f37370d`` with ``STAT_CHANNELS`` = 8, and the
-outline of section 6.1 is fixed with it as ``DIE_AREA`` and ``CORE_AREA`` in
+outline of section 6.2 is fixed with it as ``DIE_AREA`` and ``CORE_AREA`` in
 the flow settings. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is listed in the following table with that
 reason.
