@@ -471,11 +471,11 @@ Each functional clock has one tree rooted at its pin, with ``frm_clock_mux``
 for ``scan_clk`` at the root. The SRAM clock pins hang on the register tree of
 their channel, not on a separate macro tree. Each SRAM takes its own buffer,
 fed from the net one level above the nearest register leaf, so it is clocked
-about 35 ps before the registers of its channel. That early clock gives the
-SRAM input pins hold margin and cut the macro hold cells from 1,546 to 1,113
-in the route runs. Insertion is at most 350 ps on
-each clock and skew at most 80 ps within each domain, and the two trees meet
-within 80 ps at the crossing registers, with 20 ps as the aim. Clock gates
+about one buffer stage before the registers of its channel. That early clock
+gives the SRAM input pins hold margin, and the macro class took 31.0 um2 of
+hold buffers in run ``full6``. Insertion is at most 350 ps on each clock and
+skew at most 80 ps within each domain, and the two trees meet within 80 ps
+at the crossing registers, with 20 ps as the aim. Clock gates
 (``frm_clock_gate``, the kit's ICG with its test enable) sit on each
 statistics channel, the decode pipeline, each packer slice and each gearbox
 slice.
@@ -489,7 +489,7 @@ setup. The SRAM's clock-to-output of 218 ps takes the 10% derate of a
 typical-only view, 240 ps, so SRAM outputs are registered before any logic.
 
 The hold-buffer limit is 10% of the standard-cell area, about 750 um2 at the
-estimated area. The 1,178 SRAM input pins need about 60 ps each at FF (the
+first estimate and about 1,000 um2 at the routed area (section 6.1). The 1,178 SRAM input pins need about 60 ps each at FF (the
 SRAM's 50 ps hold plus uncertainty). With the hold cells HB1xp67 to HB4xp67,
 which the platform bars by default and the flow allows for hold repair, that
 is about 190 um2; with BUFx2 alone it would be about 430 um2. Port budgets
@@ -503,9 +503,12 @@ report can split the area.
 10. Scan
 ========
 
-There are 16 chains of at most 1,000 flops. Chains keep to one tree, about 13
-for ``clk_core`` and 3 for ``clk_fab``, so no shift path runs between the two
-trees. Flops are swapped to scan flops after the floorplan and stitched by
+There are 16 chains of at most 1,000 flops. Each chain keeps to one tree, so
+no shift path runs between the two trees. Each tree first takes the chains
+that keep its own chains at 1,000 flops or fewer, and a chain left over goes
+to the tree whose chains are longest. Within a tree the flops are cut into
+chains of equal length from west to east. The chains as built are listed in
+the integration notes, section 5. Flops are swapped to scan flops after the floorplan and stitched by
 location after global placement. The reset synchronizers are not in the
 chains, and no chain ends on a synchronizer's first stage. The scan ports
 stand in the RTL with their outputs tied low.
@@ -835,8 +838,9 @@ buffer, ready half             high two cycles in     packets of at most 3      
                                four                   stored segments
 =============================  =====================  ==========================  ============  ==========
 
-Times are wall-clock seconds of the search on four threads of a shared
-machine.
+States and times are from ``make model`` at commit ``f6e10cd``. Times are
+wall-clock seconds of the search on four threads of a shared machine, so
+they vary from run to run.
 
 Every run ends with no error found. With fab_ready always high no read waits
 for a credit, because the four credits exceed the credit loop. In the model
