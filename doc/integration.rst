@@ -9,81 +9,232 @@ Sagamore-FRM integration notes
 1. Block
 ========
 
-``frm`` is one hard block with top module ``frm_top``, one supply pair
-(``VDD``, ``VSS``) and nine SRAM macros inside. Its ports, registers and
-visible behaviour are given in the interface specification. The block is one
-of four receive ports of the bridge, and each copy is the same layout.
+``frm`` is a hard block with top module ``frm_top``, one supply pair
+(``VDD``, ``VSS``) and nine SRAM macros inside. The die is 290.520 x
+145.260 um, and every signal pin sits on its south edge. The block is one of
+four receive ports of the bridge, and each port is the same layout. Its
+ports, registers and visible behaviour are given in the interface
+specification, and its size in the specification, section 6.1.
 
-2. Views
-========
+Figures in these notes come from run ``full6``, the sign-off run of the
+frozen design, unless a row names another source.
 
-``make views`` writes the hand-off views below into ``build/frm/views`` from
-the final layout, which ``make final`` builds from a clean checkout. The
-views are listed in the following table.
+2. Pins
+=======
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+2.1 Signal pins
+---------------
 
-   * - View
-     - Content
-   * - ``frm_top.gds``
-     - routed layout with fill, cells kept as instances
-   * - ``frm_top.lef``
-     - abstract, 290.520 x 145.260 um, with pins on M5 and M7 along the
-       south edge and every used layer blocked over the die
-   * - ``frm_top_SS.lib``, ``frm_top_TT.lib``, ``frm_top_FF.lib``
-     - functional-mode timing views from extracted parasitics, each written
-       in a session with its own corner alone, so that the fast view never
-       takes the slow delays. The input ports carry no driver in these views.
-   * - ``frm_top.v``
-     - routed netlist with scan stitched, without taps, fill and decaps
-   * - ``frm_top.spef``
-     - parasitics of the routed layout. One set of RC rules serves every
-       corner.
-   * - ``frm_top.odb``
-     - routed database of the final layout
-   * - ``frm_top_pins.txt``
-     - pin order from west to east, with direction, layer and place
-   * - ``frm_top_func.sdc``, ``frm_top_shift.sdc``
-     - constraints of each mode, written with every port budget resolved to
-       a number, so that they need none of the block's own Tcl
+The 1,919 signal pins sit on the die's south edge in the neighbours' order,
+spread evenly from one core corner to the other at a pitch of about
+0.147 um. Odd pins in the order are on M5 and even pins on M7, so each layer
+carries a pin about every 0.295 um. The groups below run from the west end.
 
-The port budgets count from the mean clock arrival at the port registers.
-The written constraints therefore name a register clock pin as the
-reference of each port delay.
+==================  =========  ==========  ==========
+Group               Order      West (um)   East (um)
+==================  =========  ==========  ==========
+Input lanes         1-521      4.044       80.652
+Clocks and resets   522-525    80.784      81.228
+Output stream       526-1790   81.360      267.600
+AHB-Lite            1791-1884  267.708     281.424
+Test                1885-1919  281.580     286.572
+==================  =========  ==========  ==========
+
+Within a group the order is that of the interface specification, section 2,
+with bus bits in rising order. The clocks and resets stand in the order
+``clk_core`` (M7), ``clk_fab`` (M5), ``rst_core_n``, ``rst_fab_n``. Each pin
+is a rectangle at the die edge, 0.024 x 0.084 um on M5 and 0.032 x 0.070 um
+on M7. The order is set and checked in the floorplan step, and
+``frm_top_pins.txt`` (section 9) lists every pin with its place.
+
+2.2 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are the M6 straps of the block's grid. They run east to
+west across the core, 0.288 um wide, and each net has a strap every 5.4 um.
+The block has no other supply pin.
 
 3. Clocks
 =========
 
-``clk_core`` and ``clk_fab`` must come from one PLL with their rising edges
-aligned at the pins of the block, ``clk_fab`` at half the rate of
-``clk_core``. The block transfers data between them only on the ``clk_core``
-edge in the middle of the ``clk_fab`` period, so a skew of up to 80 ps
-between the two pins costs no function. ``scan_clk`` comes from a tester pin
-and drives both trees in shift.
+The block takes two functional clocks and a tester clock.
+
+============  =========  ===========================================================
+Clock         Frequency  Requirement at the pins
+============  =========  ===========================================================
+``clk_core``  1.0 GHz    from the chip PLL
+``clk_fab``   500 MHz    from the same PLL, 50% duty cycle, each rising edge aligned
+                         with a rising edge of ``clk_core``
+``scan_clk``  100 MHz    from a tester pin, asynchronous to both, used in test mode only
+============  =========  ===========================================================
+
+Either of the two ``clk_core`` edges in each ``clk_fab`` period may be the
+aligned one. ``frm_phase`` finds which one after every core reset, and every
+transfer between the two clocks then uses the ``clk_core`` edge in the
+middle of the ``clk_fab`` period. A ``clk_fab`` edge on a falling
+``clk_core`` edge leaves the phase detector no margin and is not allowed.
+
+The block was timed with the two rising edges coincident at the pins and a
+hold uncertainty of 10 ps. The paths between the two clocks stay inside the
+block and are not in its Liberty views, so chip timing cannot check them.
+Skew between the two pins adds to the difference of the trees' arrivals at
+the crossing registers. That difference must stay within 80 ps, and in run
+``full6`` it was 22.3 ps at SS, 15.9 ps at TT and 12.0 ps at FF. Pin skew
+beyond the 10 ps of uncertainty was not timed.
+
+Insertion delay at SS in run ``full6`` was 282.0 ps on ``clk_core`` and
+264.8 ps on ``clk_fab``.
 
 4. Resets
 =========
 
-``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low, and each is
-synchronized inside the block. Each must last at least 8 ``clk_fab`` cycles
-while both clocks run. At power-up both must be asserted together. A reset
-of one domain alone is allowed at any time, with the effects that the
-interface specification gives.
+``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low. Each is
+synchronized inside the block in each clock domain that uses it, so its
+assertion and its release take effect two cycles of that domain's clock
+later. The constraints bound each pin to its synchronizers by 1,000 ps
+(``rst_core_n``) or 2,000 ps (``rst_fab_n``), without a hold check.
 
-5. Pins
+At power-up both resets must be asserted together for at least 8 ``clk_fab``
+cycles, with both clocks running and ``test_mode`` low. The interface
+specification sets no order for their release. A reset of one domain alone is allowed at any time,
+also for at least 8 ``clk_fab`` cycles. The table below summarizes what each
+reset alone does. The interface specification, section 7, gives the full
+rules, and they take precedence.
+
+==============  =================================  =====================================
+Reset alone     While asserted                     After release
+==============  =================================  =====================================
+``rst_core_n``  ``rx_`` input ignored, buffer and  blocks taken from the first cycle
+                counters cleared, an open output   after it takes effect, the first
+                packet closed with ``fab_err``,    packet from its SOP, accesses to
+                accesses to ``0x010`` and above    ``0x010`` and above end with OKAY
+                end with ERROR
+``rst_fab_n``   ``fab_valid`` and                  a word offered and a transfer
+                ``ahb_hreadyout`` low, the core    accepted in the first ``clk_fab``
+                keeps receiving                    cycle after it takes effect
+==============  =================================  =====================================
+
+In test mode the synchronized resets are held inactive.
+
+5. Test
 =======
 
-All 1,919 pins sit on the south long edge, alternating between M5 and M7,
-in the neighbours' order: input lanes 0 to 7 from the west end, then the
-clocks and resets, the output segments 0 to 15, the AHB-Lite ports and the
-test ports. The order is set by ``flow/floorplan.tcl``.
+The two static test ports set the mode.
 
-6. Test
-=======
+=============  =============  ===========  =====================================
+Operation      ``test_mode``  ``scan_en``  Clocks
+=============  =============  ===========  =====================================
+functional     0              0            ``clk_core`` and ``clk_fab``
+scan shift     1              1            ``scan_clk`` on both trees, functional
+                                           clock pins held low
+scan capture   1              0            ``scan_clk`` on both trees
+=============  =============  ===========  =====================================
 
-Functional operation needs ``test_mode`` and ``scan_en`` low. In shift,
-``test_mode`` and ``scan_en`` are high and ``scan_clk`` runs at up to
-100 MHz. The 16 chains each hold at most 1,000 flops and each keeps to one
-clock tree. ``scan_out`` is low in functional mode.
+The functional and shift modes are constrained and signed off. Capture was
+not timed as a mode of its own.
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Each scan input has
+its own buffer, and each scan output is the last flop of its chain ANDed
+with ``scan_en``, so it stays low in functional operation. Every chain keeps
+to one clock tree. The chains of run ``full6`` are listed below. Chain 9
+begins with a falling-edge flop, the phase detector's sampler, so its scan
+input reaches the second flop in the same ``scan_clk`` cycle, and the chain
+shifts in one cycle fewer than it holds flops.
+
+======  ============  =====  =============
+Chains  Tree          Flops  Shift cycles
+======  ============  =====  =============
+0-8     ``clk_core``  886    886
+9       ``clk_core``  886    885
+10-15   ``clk_fab``   845    845
+======  ============  =====  =============
+
+The eight flops of the reset synchronizers are in no chain.
+
+6. Port budgets
+===============
+
+The block was closed to the port budgets below, which the sign-off limits
+hold. Each budget counts from the mean clock arrival at the block's port
+registers, not from the clock pin. A minimum output delay of -40 ps means
+that the data are held 40 ps past the edge.
+
+=================================  =====  ===========  ===============  ================
+Ports                              Mode   Clock        Input delay      Output delay
+                                                       min / max (ps)   min / max (ps)
+=================================  =====  ===========  ===============  ================
+``rx_*``                           func   clk_core     40 / 400
+``fab_ready``                      func   clk_fab      40 / 1,200
+``fab_*`` outputs                  func   clk_fab                       -40 / 800
+``ahb_*``                          func   clk_fab      40 / 1,000       -40 / 1,000
+``scan_in``, ``scan_out``          func   clk_core     40 / 400         -40 / 400
+every data and scan port           shift  scan_clk     40 / 3,000       -40 / 3,000
+=================================  =====  ===========  ===============  ================
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 5 fF,
+in both modes. The scan ports take a ``clk_core`` budget in functional mode
+because the scan flops check their scan inputs there too.
+
+7. Power, IR drop and keep-outs
+===============================
+
+The block takes 3% per rail of the chip's static IR-drop budget, measured
+from its M6 supply pins, and the chip grid must keep its own drop to those
+pins within the rest. In run ``full6`` the block's own drop was 0.79%.
+Power with the activity of the testbench's workload run was 97.8 mW in the
+same run.
+
+The abstract blocks M1 to M7 over the whole die, so chip wires may cross the
+block on M8 and above only. The cells and SRAMs lie in a core inset 4.050 um
+from the west edge, 3.942 um from the east edge and 2.160 um from the south
+and north edges. No halo around the block was set or checked at chip level,
+and DRC was run on the block alone.
+
+8. Estimates
+============
+
+The SRAMs have a typical-corner Liberty view only, which every corner reads,
+with a 10% derate on its delays each way. Every path into or out of an SRAM
+is therefore timed on an estimate, at SS and FF as well, and so are the
+block's Liberty views where they include such paths. Power rests on the
+same typical view, and the IR analysis takes fixed SRAM powers of 4 mW for
+each 256 x 128 SRAM and 2 mW for the 256 x 64 SRAM. The power and the IR
+drop of section 7 are estimates.
+
+9. Hand-off views
+=================
+
+``make views`` writes the views below into ``build/frm/views`` from the
+signed-off routed database, which ``make final`` builds from a clean
+checkout. The views are generated and never committed.
+
+======================  ====================  =================  ==================================
+View                    Use                   Corner or mode     Limits
+======================  ====================  =================  ==================================
+``frm_top.gds``         chip layout merge     any                the SRAMs are empty cells, since
+                                                                 the kit has no layout for them
+``frm_top.lef``         chip floorplan and    any                M1 to M7 blocked over the whole
+                        routing                                  die, the M6 supply pins included
+``frm_top_SS.lib``,     chip timing           SS 0.63 V 100 C,   functional mode only, each corner
+``frm_top_TT.lib``,                           TT 0.70 V 25 C,    written in its own session, no
+``frm_top_FF.lib``                            FF 0.77 V 0 C,     input drivers, no paths between
+                                              func mode          the two clocks, SRAM arcs
+                                                                 estimated (section 8)
+``frm_top.v``           chip netlist, gate    any                routed with scan stitched, without
+                        simulation, LVS                          taps, fill and decaps
+``frm_top.spef``        flat chip timing      every corner       one set of RC rules for every
+                                                                 corner
+``frm_top_func.sdc``,   block constraints in  func, shift        every port budget resolved to a
+``frm_top_shift.sdc``   flat chip timing                         number against a register clock
+                                                                 pin, so they need the block's
+                                                                 netlist but none of its Tcl
+``frm_top.odb``         ECOs on the routed    any                readable only by OpenROAD-based
+                        block                                    tools of a matching database
+                                                                 version
+``frm_top_pins.txt``    pin placement at      any                signal pins only, west to east
+                        chip level                               with direction, layer and place
+======================  ====================  =================  ==================================
+
+The abstract's supply pins lie under its own M7 blockage. A via from a chip
+grid on M8 and above would land on M7 inside that blockage, so the grid
+cannot reach the pins through the abstract as it is written.
