@@ -39,7 +39,7 @@ PORT_UNITS = [
 SHARED   = "Logic shared by two or more units"
 NO_LOAD  = "Logic that drives no unit"
 
-# Instance names that layout gives the cells it adds; tie cells by master
+# Instance names that layout gives the cells it adds, and tie cells by master
 LAYOUT_KINDS = [
     ("hold buffers",                 r"hold_(scan|macro|crossing|other)_\d+|port_hold.*"),
     ("repair buffers and inverters", r"rebuffer\d+|load_slew\d+|split\d+"),
