@@ -188,11 +188,12 @@ set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# Falling-edge registers at the mean arrival
+# Falling-edge registers and SRAM clocks against the mean arrival
 # ---------------------------------------------------------------------------
 
 source $::env(FRM_ROOT)/flow/repair.tcl
 align_falling_registers -placement
+align_sram_clocks -placement
 
 # ---------------------------------------------------------------------------
 # Tree balance at the crossings

@@ -29,6 +29,7 @@ repair_slew_and_load
 # gains, and the falling-edge registers are set after the mean again.
 repair_clock_tree -max_skew 30
 align_falling_registers -global_routing
+align_sram_clocks -global_routing
 estimate_parasitics -global_routing
 
 # Hold cells are weak drivers, and two that drove long wires in an SRAM

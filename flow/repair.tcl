@@ -184,9 +184,10 @@ proc falling_arrival {pin clock} {
 # arrival came 40 ps after the ungated leaves. The falling-edge registers
 # are on port paths: the phase sampler leads a scan chain, and its scan
 # input has half a cycle from the port, of which the tree's early and
-# late derates take about 20 ps more. Buffers in front of each one's clock
-# pin bring it to 15 ps or more after its clock's mean at the slow corner,
-# within the 30 ps that the clock check allows around the mean.
+# late derates take about 20 ps more. Small buffers in front of each one's
+# clock pin bring it to 20 ps or more after its clock's mean at the slow
+# corner. Steps of BUFx4 overshot by 25 ps, and the sampler then set both
+# the clock skew and the port skew of clk_core.
 proc align_falling_registers {estimate} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDFL* [[$inst getMaster] getName]]} {
@@ -197,16 +198,56 @@ proc align_falling_registers {estimate} {
             if {[falling_arrival [get_pins $pin_name] $clock] eq ""} {
                 continue
             }
-            for {set step 0} {$step < 3} {incr step} {
+            for {set step 0} {$step < 5} {incr step} {
                 set gap [expr {[mean_clock_arrival $clock slow] - [falling_arrival [get_pins $pin_name] $clock]}]
                 utl::info FLW 958 [format "Falling-edge register %s: %.1f ps before the mean." [$inst getName] $gap]
-                if {$gap < -15} {
+                if {$gap < -20} {
                     break
                 }
-                insert_buffer -load_pins [get_pins $pin_name] -buffer_cell BUFx4_ASAP7_75t_SL \
+                insert_buffer -load_pins [get_pins $pin_name] -buffer_cell BUFx2_ASAP7_75t_SL \
                     -buffer_name falling_clock_delay -net_name falling_clock_delay
                 estimate_parasitics $estimate
             }
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+
+# The rising-edge arrival of clk_core at a pin, less the edge, in the
+# middle between early and late at the slow corner.
+proc rising_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {![regexp {\(clk_core \^\) r (\S+):(\S+)} $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# The SRAMs hang one level above the register leaves so that their inputs
+# need few hold cells, which left those fed two levels up 35 ps before the
+# mean and set the skew of clk_core. Each SRAM clock buffer is made weaker,
+# one size at a time, until its pin is at most 28 ps before the mean.
+proc align_sram_clocks {estimate} {
+    set sizes {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+    set mean [mean_clock_arrival clk_core slow]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sram_clock_buffer* [$inst getName]]} {
+            continue
+        }
+        set sram_pin [lindex [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] \
+            -filter "direction == input"] 0]
+        while {1} {
+            set gap [expr {$mean - [rising_arrival $sram_pin]}]
+            set size [lsearch $sizes [regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {}]]
+            utl::info FLW 961 [format "SRAM clock %s: %.1f ps before the mean." [get_full_name $sram_pin] $gap]
+            if {$gap <= 28 || $size < 0 || $size == [llength $sizes] - 1} {
+                break
+            }
+            $inst swapMaster [[ord::get_db] findMaster "[lindex $sizes [expr {$size + 1}]]_ASAP7_75t_SL"]
+            estimate_parasitics $estimate
         }
     }
 }

@@ -137,12 +137,14 @@ foreach clock $tree_clocks {
 # keeps the polarity of its data. scan_out is the last flop ANDed with
 # scan_en, so it stays low in functional mode as the RTL's tie cell held it.
 set gate_master   [$db findMaster AND2x2_ASAP7_75t_R]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_SL]
 set scan_enable   [[$block findBTerm scan_en] getNet]
 
 # Each scan input gets its own buffer here, since port buffering leaves
 # out some ports that reach a single flop. It is kept from buffer removal
-# as dont_touch.
+# as dont_touch. The buffer is SLVT because the phase sampler, which leads
+# a chain, has half a clk_core cycle from its scan input in functional
+# mode, and each picosecond there is one that its clock need not lag.
 set index 0
 foreach chain $chain_list {
     lassign $chain clock ordered
