@@ -37,7 +37,13 @@ estimate_parasitics -global_routing
 repair_setup_and_hold $::env(REPORTS_DIR)/5_1_hold_buffers.txt -global_routing
 repair_slew_and_load
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+global_route -end_incremental
+
+# The incremental routes after repair stopped up to 30 tracks over the
+# derated capacity, where a whole route of the same cells ends under 10.
+# The nets are routed again as a whole.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 check_placement -verbose
 
