@@ -27,7 +27,8 @@ set_clock_uncertainty -hold  10 [get_clocks clk_fab]
 # ---------------------------------------------------------------------------
 
 if {$test_ports_held} {
-    # Both test ports are held low, so the clock muxes pass clk_core and clk_fab and every scan flop takes its data input.
+    # Both test ports are held low, so the clock muxes pass clk_core and
+    # clk_fab and every scan flop takes its data input.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 
@@ -110,7 +111,9 @@ if {!$test_ports_held} {
     set_input_delay {*}$core_outside -max 400 $test_selects
     set_input_delay {*}$core_outside -min 40  $test_selects
 
-    # The test ports change only between scan_clk cycles, so their paths take the shift period of ten clk_core cycles, with hold on the launching edge.
+    # The test ports change only between scan_clk cycles, so their paths take
+    # the shift period of ten clk_core cycles, with hold on the launching
+    # edge.
     set_multicycle_path -setup 10 -start -from $test_selects
     set_multicycle_path -hold  9  -start -from $test_selects
 }
@@ -119,7 +122,9 @@ if {!$test_ports_held} {
 # Asynchronous resets
 # ---------------------------------------------------------------------------
 
-# Each reset meets only the first stages of its synchronisers, one in each domain, so it is bounded to the period of its own clock and has no hold check.
+# Each reset meets only the first stages of its synchronizers, one in each
+# domain, so it is bounded to the period of its own clock and has no hold
+# check.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 2000 -from [get_ports rst_fab_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
@@ -151,6 +156,7 @@ proc crossing_registers {pattern} {
 set core_launch [crossing_registers *xfer_core_*]
 set fab_capture [crossing_registers *xfer_fab_*]
 
-# Each transfer is launched or captured on the clk_core edge in the middle of the clk_fab period, so its hold check moves back one clk_core cycle.
+# Each transfer is launched or captured on the clk_core edge in the middle of
+# the clk_fab period, so its hold check moves back one clk_core cycle.
 set_multicycle_path -hold 1 -start -from $core_launch -to [get_clocks clk_fab]
 set_multicycle_path -hold 1 -end   -from [get_clocks clk_fab] -to $fab_capture

@@ -17,7 +17,8 @@ set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 # Shift mode
 # ---------------------------------------------------------------------------
 
-# Both test ports are held high, so the clock muxes put scan_clk on both trees and every scan flop takes its scan input.
+# Both test ports are held high, so the clock muxes put scan_clk on both trees
+# and every scan flop takes its scan input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -62,7 +63,8 @@ set_output_delay {*}$tester_outside -min -40  $tester_outputs
 # Asynchronous resets
 # ---------------------------------------------------------------------------
 
-# Each reset meets only the first stages of its synchronisers, so it is bounded as in functional mode and has no hold check.
+# Each reset meets only the first stages of its synchronizers, so it is
+# bounded as in functional mode and has no hold check.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 2000 -from [get_ports rst_fab_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]

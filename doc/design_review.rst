@@ -104,7 +104,7 @@ A second reading of the plan gave the cases below.
      - ``errors`` (corrupted channel in SOP and combined words)
    * - S2
      - A runt that lies within one input cycle shares a write offset with its
-       neighbours, so rewinding it cannot close the gap.
+       neighbors, so rewinding it cannot close the gap.
      - high
      - A packet that opens and closes within one input cycle is removed in
        lane decode and counted in ``RUNT_DROPS``.

@@ -13,7 +13,7 @@ Sagamore-FRM integration notes
 (``VDD``, ``VSS``) and nine SRAM macros inside. The die is 290.520 x
 145.260 um, and every signal pin sits on its south edge. The block is one of
 four receive ports of the bridge, and each port is the same layout. Its
-ports, registers and visible behaviour are given in the interface
+ports, registers and visible behavior are given in the interface
 specification, and its size in the specification, section 6.1.
 
 Figures in these notes come from run ``full6``, the sign-off run of the
@@ -25,7 +25,7 @@ frozen design, unless a row names another source.
 2.1 Signal pins
 ---------------
 
-The 1,919 signal pins sit on the die's south edge in the neighbours' order,
+The 1,919 signal pins sit on the die's south edge in the neighbors' order,
 spread evenly from one core corner to the other at a pitch of about
 0.147 um. Odd pins in the order are on M5 and even pins on M7, so each layer
 carries a pin about every 0.295 um. The groups below run from the west end.

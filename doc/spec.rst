@@ -236,7 +236,7 @@ credits for the gearbox's skid buffer, so a word in flight always has a place
 when ``fab_ready`` falls. Draining a full buffer gives 16 segments per
 ``clk_fab`` cycle while ``fab_ready`` is high.
 
-The kit's behavioural model of these SRAMs ORs each write into the old
+The kit's behavioral model of these SRAMs ORs each write into the old
 contents. The project's own model, used in every simulation, writes
 normally and, like the kit's, gives an unknown output in a cycle without a
 chip enable.
@@ -324,7 +324,7 @@ reset retimed into ``clk_fab``, so a fabric reset alone leaves it running.
 ``rst_core_n`` and ``rst_fab_n`` are asynchronous inputs. Each is
 synchronized by ``frm_reset_sync`` in each domain that needs it, and is used
 synchronously. No other flop sees a raw reset. In test mode the synchronized
-resets are held inactive. The behaviour of each reset alone is part of the
+resets are held inactive. The behavior of each reset alone is part of the
 interface specification. Inside the block it follows from three rules: the
 reader's credits and the gearbox's skid buffer are cleared by either reset
 and refilled only once both domains are out of reset, the AHB-Lite

@@ -42,7 +42,7 @@ foreach inst $buffers {
 }
 
 # ---------------------------------------------------------------------------
-# Output segment pin centres
+# Output segment pin centers
 # ---------------------------------------------------------------------------
 
 proc segment_pins {segment} {
@@ -62,7 +62,7 @@ proc segment_pins {segment} {
     return $names
 }
 
-proc pins_centre_x {segments} {
+proc pins_center_x {segments} {
     set sum 0
     set count 0
     foreach segment $segments {
@@ -108,7 +108,7 @@ proc top_row_y {height} {
 
 # SRAMs 2j and 2j+1 form pair j over the pins of segments 4j to 4j+3. The
 # west one is mirrored, so both pin edges (west edge, M4) face a 16 um
-# channel centred on the pair's pins: 2 um of halo on each side and 12 um
+# channel centered on the pair's pins: 2 um of halo on each side and 12 um
 # of rows for the write registers, read capture and hold buffers. With
 # 12 um the global routes overflowed at the top of the two west channels.
 set channel [expr {round(16.0 * $dbu)}]
@@ -126,33 +126,33 @@ proc place {inst x y orientation} {
         -orientation $orientation -exact
 }
 
-set centres {}
+set centers {}
 for {set pair 0} {$pair < 4} {incr pair} {
-    lappend centres [pins_centre_x [list [expr {4 * $pair}] [expr {4 * $pair + 1}] \
+    lappend centers [pins_center_x [list [expr {4 * $pair}] [expr {4 * $pair + 1}] \
         [expr {4 * $pair + 2}] [expr {4 * $pair + 3}]]]
 }
 
 # On an outline under about 276 um the pins of two pairs lie closer than a
-# pair is wide; the pairs then stand back to back, 1 um apart, centred on
+# pair is wide; the pairs then stand back to back, 1 um apart, centered on
 # their pins.
 set pair_width [expr {2 * $width + $channel + round(1.0 * $dbu)}]
-set spacing    [expr {[lindex $centres 1] - [lindex $centres 0]}]
+set spacing    [expr {[lindex $centers 1] - [lindex $centers 0]}]
 if {$spacing < $pair_width} {
-    set middle [expr {([lindex $centres 0] + [lindex $centres 3]) / 2}]
-    set centres {}
+    set middle [expr {([lindex $centers 0] + [lindex $centers 3]) / 2}]
+    set centers {}
     for {set pair 0} {$pair < 4} {incr pair} {
-        lappend centres [expr {round($middle + ($pair - 1.5) * $pair_width)}]
+        lappend centers [expr {round($middle + ($pair - 1.5) * $pair_width)}]
     }
     utl::warn FLW 916 "SRAM pairs moved back to back: their pins are\
         [expr {double($spacing) / $dbu}] um apart."
 }
 
 for {set pair 0} {$pair < 4} {incr pair} {
-    set centre [lindex $centres $pair]
+    set center [lindex $centers $pair]
     place $sram([expr {2 * $pair}]) \
-        [snap_x [expr {$centre - $channel / 2 - $width}]] $top_y MY
+        [snap_x [expr {$center - $channel / 2 - $width}]] $top_y MY
     place $sram([expr {2 * $pair + 1}]) \
-        [snap_x [expr {$centre + $channel / 2}]] $top_y R0
+        [snap_x [expr {$center + $channel / 2}]] $top_y R0
 }
 
 # ---------------------------------------------------------------------------

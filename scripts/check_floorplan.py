@@ -370,7 +370,7 @@ def check_pins(report, layout):
                 f"{len(layers)} pins break the M5, M7 alternation" + (f", e.g. {', '.join(layers[:3])}" if layers else ""))
     swapped = [f"{a} and {b}" for (a, x), (b, y) in zip(places, places[1:]) if y <= x]
     report.item("pins/order", not swapped and not missing,
-                f"{len(swapped)} neighbours out of order from the west" + (f", e.g. {', '.join(swapped[:3])}" if swapped else ""))
+                f"{len(swapped)} neighbors out of order from the west" + (f", e.g. {', '.join(swapped[:3])}" if swapped else ""))
 
 
 def pins_face(masters, master, orient):
