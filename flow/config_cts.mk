@@ -36,7 +36,7 @@ export POST_CTS_TCL                  = $(FLOW_DIR)cts_done.tcl
 
 # Estimated wires after the tree read hold within a few ps of extraction on
 # short paths, and the 10 ps hold uncertainty already stands in the
-# constraints; 10 ps more covers the estimate and the routing detours.
+# constraints. A further 10 ps covers the estimate and the routing detours.
 export SETUP_SLACK_MARGIN            = 0
 export HOLD_SLACK_MARGIN             = 10
 export PORT_HOLD_MARGIN              = 35

@@ -72,7 +72,7 @@ proc nearest_leaf {root x y skip} {
 # of its channel. Hung on the leaf itself, the 25 fF pin and its wire made
 # the SRAM and the leaf's registers 100 ps late. At the leaves' own time,
 # each of the 1,178 SRAM inputs needed about three hold cells at the fast
-# corner, and they crowded the channels; the write registers beside the
+# corner, and they crowded the channels. The write registers beside the
 # SRAMs have most of a cycle to spare for the earlier edge.
 foreach entry $sram_clock_pins {
     lassign $entry inst_name net_name

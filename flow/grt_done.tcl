@@ -25,7 +25,7 @@ global_route -start_incremental
 repair_slew_and_load
 
 # On global routes the leaves of clk_core spread by 60 to 70 ps, against
-# 15 ps on the placement estimates; the tree is evened out where that
+# 15 ps on the placement estimates. The tree is evened out where that
 # gains, and the falling-edge registers are set after the mean again.
 repair_clock_tree -max_skew 30
 align_falling_registers -global_routing

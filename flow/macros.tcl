@@ -79,9 +79,10 @@ proc pins_center_x {segments} {
 # Grid
 # ---------------------------------------------------------------------------
 
-# x on the placement sites; y on a row boundary with the SRAM pins (M4,
-# pitch 0.048 um from the die origin) on their tracks, which repeats every
-# 2.16 um, the common multiple of the row height and the M4 pitch.
+# An SRAM sits on the placement sites in x. In y it sits on a row boundary
+# that also puts its pins (M4, pitch 0.048 um from the die origin) on their
+# tracks, which repeats every 2.16 um, the common multiple of the row
+# height and the M4 pitch.
 set site        [[lindex [$block getRows] 0] getSite]
 set site_width  [$site getWidth]
 set row_height  [$site getHeight]
@@ -133,7 +134,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # On an outline under about 276 um the pins of two pairs lie closer than a
-# pair is wide; the pairs then stand back to back, 1 um apart, centered on
+# pair is wide. The pairs then stand back to back, 1 um apart, centered on
 # their pins.
 set pair_width [expr {2 * $width + $channel + round(1.0 * $dbu)}]
 set spacing    [expr {[lindex $centers 1] - [lindex $centers 0]}]
@@ -159,7 +160,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # Descriptor SRAM
 # ---------------------------------------------------------------------------
 
-# West of SRAM 0, back to back with it; its pins face the packer control
+# West of SRAM 0, back to back with it. Its pins face the packer control
 # in the west region.
 set halo [expr {round(2.0 * $dbu)}]
 set descriptor_width  [[$descriptor getMaster] getWidth]

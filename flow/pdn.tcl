@@ -17,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 
 # M1 and M2 follow the rails of the 0.27 um rows. M5 straps run north to
-# south and M6 straps east to west, each pair every 5.4 um (20 rows); the
+# south and M6 straps east to west, each pair every 5.4 um (20 rows). The
 # M6 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -14,8 +14,8 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ---------------------------------------------------------------------------
 
 # The pins are fixed, so the flow's own placement without pins does not run.
-# A quick placement here gives the flops the places that the chains follow;
-# the timing-driven placement that comes next starts afresh.
+# A quick placement here gives the flops the places that the chains follow.
+# The timing-driven placement that comes next starts afresh.
 global_placement -density $::env(PLACE_DENSITY) -overflow 0.2
 
 # ---------------------------------------------------------------------------
@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 
 # Each tree first gets the chains that keep its chains at 1,000 flops or
-# fewer; each chain left over goes to the tree whose chains are longest.
+# fewer. Each chain left over goes to the tree whose chains are longest.
 set needed 0
 foreach clock $tree_clocks {
     set chains($clock) [expr {int(ceil([llength $flops($clock)] / double($chain_length_max)))}]

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # Reset synchronizers
 # ---------------------------------------------------------------------------
 
-# Synthesis lists the reset synchronizer instances; their flops keep their
+# Synthesis lists the reset synchronizer instances. Their flops keep their
 # plain cells and stay out of the chains.
 set handle [open $::env(RESET_SYNC_LIST) r]
 set synchronizers [split [string trim [read $handle]] "\n"]

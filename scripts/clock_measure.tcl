@@ -100,7 +100,7 @@ if {[catch {
         set sinks($clock) [clock_sinks $clock]
     }
 
-    # A tree has buffers or inverters right before its registers; a placed
+    # A tree has buffers or inverters right before its registers. A placed
     # layout has none, and its figures would mean nothing.
     set leaves 0
     set total  0

@@ -119,7 +119,7 @@ $(HOLD_RUNS): hold-slack-%:
 	$(call timing_session,$(lastword $(subst -, ,$*)),$(firstword $(subst -, ,$*)),hold_slack.tcl,$(VERIFY_DIR)/hold_$(subst -,_,$*))
 
 # The report must fail on a small layout with too much hold buffer area, a
-# negative slack, a missing result and an unparsed one; a session must fail
+# negative slack, a missing result and an unparsed one. A session must fail
 # on a missing DEF.
 hold-report-bad:
 	@mkdir -p $(HOLD_BAD)

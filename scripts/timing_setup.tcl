@@ -59,7 +59,7 @@ set parasitics [load_parasitics]
 
 # The functional constraints hold the test ports once a sign-off mode is
 # named. After the tree the clocks are propagated and the port budgets
-# follow it; a placed layout keeps ideal clocks.
+# follow it. A placed layout keeps ideal clocks.
 set ::env(SIGNOFF_MODE) $::env(CHECK_MODE)
 set ::clock_tree_built [expr {$::env(CHECK_CLOCKS) eq "propagated"}]
 read_sdc [required_files CHECK_SDC]
