@@ -17,9 +17,7 @@ export FAST_LIB_FILES                = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ---------------------------------------------------------------------------
 
 # The skew bound leaves half of the 80 ps limit for routing and for the SRAM
-# clock pins. Against the skew that global routes add, smaller clusters
-# (24 sinks within 20 um), clock wires kept on M5 to M7 and a tree without
-# BUFx4 were tried, and all came out worse. A 70 ps slew at the slow
+# clock pins. A 70 ps slew at the slow
 # corner gives about 50 ps at the typical one, under the kit's 60 ps. The
 # clock muxes stay single, so each tree keeps one root, and SLVT buffers
 # keep the insertion of the larger clk_core tree under 350 ps.

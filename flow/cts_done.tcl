@@ -69,11 +69,11 @@ proc nearest_leaf {root x y skip} {
 # Each SRAM clock pin takes a buffer of its own beside the pin, driven by
 # the net one level above the leaf nearest to it: a copy of the leaf
 # buffer there clocks the SRAM about one buffer stage before the registers
-# of its channel. Hung on the leaf itself, the 25 fF pin and its wire made
-# the SRAM and the leaf's registers 100 ps late. At the leaves' own time,
-# each of the 1,178 SRAM inputs needed about three hold cells at the fast
-# corner, and they crowded the channels. The write registers beside the
-# SRAMs have most of a cycle to spare for the earlier edge.
+# of its channel. Hung on the leaf itself, the large clock pin and its wire
+# made the SRAM and the leaf's registers late, and at the leaves' own time
+# the SRAM inputs needed several hold cells each at the fast corner, which
+# crowded the channels. The write registers beside the SRAMs have most of a
+# cycle to spare for the earlier edge.
 foreach entry $sram_clock_pins {
     lassign $entry inst_name net_name
     set pin [[$block findInst $inst_name] findITerm clk]
@@ -151,7 +151,7 @@ foreach inst $falling {
 
 # scan_clk enters at the east end of the pin row and reaches the clock
 # muxes through the inverters that placement put on its 200 um wire, which
-# made the shift trees 110 ps longer than the functional ones, and their
+# made the shift trees much longer than the functional ones, and their
 # 5% derates cost input hold in shift mode. The inverters and buffers on
 # that wire take strong SLVT cells.
 set net [[$block findBTerm scan_clk] getNet]
