@@ -62,7 +62,7 @@ test:
 # writes the hand-off views. Every step runs; any failure fails the target.
 OWN_CHECKS = reset-xcheck reset-xcheck-bad scan-sim scan-sim-bad \
              clock-measure clock-measure-bad hold-report hold-report-bad \
-             cell-targets cell-targets-bad check-floorplan views
+             cell-targets cell-targets-bad check-floorplan eco-bad views
 
 .PHONY: signoff signoff-own
 signoff: final

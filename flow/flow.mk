@@ -140,12 +140,60 @@ $(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sha
 # Routing and filler cells
 # ---------------------------------------------------------------------------
 
+# Routing ends at the filled layout: the ECO stage writes 5_route.odb.
 .PHONY: route
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
 
-$(RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha
-	$(LATE_MAKE) do-route
+$(RESULTS)/5_3_fillcell.odb: $(STAMP_DIR)/route.sha
+	$(LATE_MAKE) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
 	$(ORFS_MAKE) elapsed 2> /dev/null > $(REPORTS)/elapsed.txt
+
+# ---------------------------------------------------------------------------
+# Post-route ECO
+# ---------------------------------------------------------------------------
+
+include $(FRM_ROOT)/tools/eco.mk
+
+ECO_SETTINGS   = $(ROUTE_SETTINGS) $(FRM_ROOT)/flow/config_eco.mk $(FRM_ROOT)/tools/eco.mk
+ECO_SCRIPTS    = $(addprefix $(FRM_ROOT)/flow/,eco.tcl repair.tcl)
+ECO_SDC        = $(FLOW_SDC) constraints/frm_shift.sdc
+ECO_MAKE       = $(ORFS_MAKE) DESIGN_CONFIG=$(FRM_ROOT)/flow/config_eco.mk \
+                 ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
+
+$(eval $(call content_stamp,eco,$(RESULTS)/5_3_fillcell.odb $(ECO_SDC) $(ECO_SETTINGS) $(ECO_SCRIPTS),,$(RESULTS)/5_3_fillcell.odb))
+
+# One ECO run: input, output, report folder, log folder and log name.
+define eco_run
+	mkdir -p $(3) $(4)
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_REPORTS=$(3) \
+	$(if $(wildcard /usr/bin/time),/usr/bin/time -v -o $(3)/$(5)_time.txt) \
+	$(ECO_MAKE) LOG_DIR=$(4) run RUN_SCRIPT=$(FRM_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(5)
+endef
+
+.PHONY: eco
+eco: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMP_DIR)/eco.sha
+	rm -f $@
+	$(call eco_run,$(RESULTS)/5_3_fillcell.odb,$@,$(REPORTS),$(BUILD_DIR)/logs/asap7/frm/base,5_4_eco)
+
+# The ECO must repair a copy of the filled layout with a few hold and
+# setup misses, and route it again without a violation.
+ECO_BAD_CASE   = $(FRM_ROOT)/tests/cases/eco_bad
+ECO_BAD_DIR    = $(BUILD_DIR)/eco_bad
+
+.PHONY: eco-bad
+eco-bad: $(RESULTS)/5_3_fillcell.odb
+	rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
+	BAD_SOURCE=$(RESULTS)/5_3_fillcell.odb BAD_DB=$(ECO_BAD_DIR)/5_3_fillcell.odb \
+	$(ECO_MAKE) LOG_DIR=$(ECO_BAD_DIR) run RUN_SCRIPT=$(ECO_BAD_CASE)/break.tcl RUN_LOG_NAME_STEM=break > /dev/null
+	@grep "^before:\|^after:" $(ECO_BAD_DIR)/break.log
+	$(call eco_run,$(ECO_BAD_DIR)/5_3_fillcell.odb,$(ECO_BAD_DIR)/5_route.odb,$(ECO_BAD_DIR),$(ECO_BAD_DIR),5_4_eco) > /dev/null
+	@cat $(ECO_BAD_DIR)/5_4_eco.txt
+	@awk '/^Worst before/ { bad = $$4 < 0 && $$7 < 0 } END { exit !bad }' $(ECO_BAD_DIR)/5_4_eco.txt \
+	    || { echo "missed: the bad layout had no setup and hold miss"; exit 1; }
+	@grep -q "^PASS:" $(ECO_BAD_DIR)/5_4_eco.txt || { echo "missed: the ECO did not pass"; exit 1; }
+	@echo "bad layout repaired and routed again without a violation"
 
 # ---------------------------------------------------------------------------
 # Final database, DEF and GDS
