@@ -12,3 +12,5 @@ grt1-b,,global route,8,,,,55,10.2,0,15.2,4,0,16 um channels and routing corridor
 full4,1258eaf,signoff,8,,13938,9927,,12.5,0,-4.9,3,0,hold in shift mode at SS misses on 38 lane registers
 full5,b0a53b8,signoff,8,64114,13938,10017,55.2,9.8,0,3.3,3,0,port registers padded to 35 ps: open on mutants; descriptor SRAM 6.06 um below the edge
 full6,ce99ff5,signoff,8,64258,13938,10034,55.2,22.7,0,7.4,5,0,make signoff: open on mutants alone; every own check passes
+eco1,c0e27e4,eco,8,,13938,,,22.9,0,7.4,,0,post-route ECO on the full6 layout: nothing to do and the layout copied unchanged
+eco1-bad,c0e27e4,eco,8,,13938,,,5.8,0,7.4,,0,broken copy at setup -97.4 and hold -5.0 ps: 10 cells resized and 18 hold buffers; sign-off slack passes
