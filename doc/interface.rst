@@ -203,6 +203,27 @@ word driven in the cycle that ends at rising edge ``n`` is in the input
 register from edge ``n``, and a descriptor committed at edge ``m`` counts
 ``m - n`` cycles.
 
+The time is exact. A packet of 64 bytes or more that is not rewound commits
+at edge ``n + 6``, or at edge ``n + 7`` when all three of these hold:
+
+- edge ``n`` is a rising ``clk_fab`` edge;
+- the packet has a data block in the input cycle of its EOP word, or its last
+  data block is in an even segment (``2k``) of its word;
+- the buffer is read in the ``clk_core`` cycle that begins at edge ``n + 4``.
+
+The buffer is read only in ``clk_core`` cycles that begin at a rising
+``clk_fab`` edge, and only while a committed word that holds a good segment
+waits to be read. Words that hold only segments of errored packets are never
+read. A packet that ends while no committed good segment waits to be read
+therefore commits at ``n + 6``. While ``fab_ready`` is high and committed good
+segments wait to be read, the buffer is read in every cycle that begins at a
+rising ``clk_fab`` edge.
+
+After a core reset the first stored packet starts at segment 0 of a word.
+Every committed packet, good or errored, takes one segment for each data
+block, and a rewound packet takes none, so the segment of each packet's last
+block follows from the traffic.
+
 5. Output stream
 ================
 

@@ -164,6 +164,28 @@ The commit happens in the slot that writes the packet's last row. An
 assertion in the packer checks the limit on every committed packet, and the
 largest value is readable in ``COMMIT_LATENCY``.
 
+The table is the budget. The exact time follows from the write slots and is
+stated here as a clarification of the rules above, which it does not change.
+A read takes the SRAMs in a cycle that begins at a rising ``clk_fab`` edge. A
+write takes every other cycle, and also a read cycle that the reader leaves
+unused, so a row is written in the first cycle after it is placed in which
+the buffer is not read. The group that holds the EOP word reaches the slices
+in cycle 5, counted from 1 at the edge that loads the EOP word into the input
+register, and the descriptor enters the tail queue at the edge after the last
+row's write. A packet therefore commits 6 cycles after its EOP word is
+loaded, or 7 cycles when the buffer is read in cycle 5 and that cycle holds
+the packet's last row. It holds the last row in two cases:
+
+- the packet has a data block in the input cycle of its EOP word;
+- the packet's last segment is the first of its row (segment ``2k``), because
+  such a partial row waits for the end of its packet.
+
+Cycle 5 begins at a rising ``clk_fab`` edge only when the EOP word was loaded
+at one. No earlier row can still be waiting then, because reads take at most
+every second cycle and a slice starts a row at most every second cycle. The
+two-slot wait of the table is therefore never used, and the largest time is 7
+cycles. The interface specification states the same rule at the ports.
+
 4. Packet buffer
 ================
 
