@@ -19,9 +19,11 @@ export FF_LIB_FILES                  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ---------------------------------------------------------------------------
 
 # Slack in ps beyond the constraints, which already hold the uncertainty,
-# and the share of each slew, load and fanout limit kept in hand.
+# and the share of each slew, load and fanout limit kept in hand. Hold
+# keeps 10 ps, as the repair after the tree aims for, since the fast
+# corner ends below it after routing.
 export ECO_SETUP_MARGIN              = 5
-export ECO_HOLD_MARGIN               = 5
+export ECO_HOLD_MARGIN               = 10
 export ECO_LIMIT_MARGIN              = 5
 
 # ---------------------------------------------------------------------------
