@@ -184,8 +184,10 @@ pins within the rest. In run ``full6`` the block's own drop was 0.79%.
 Power with the activity of the testbench's workload run was 97.8 mW in the
 same run.
 
-The abstract blocks M1 to M7 over the whole die, so chip wires may cross the
-block on M8 and above only. The cells and SRAMs lie in a core inset 4.050 um
+The abstract carries the block's own shapes on M1 to M7 as obstructions.
+Chip wires may cross the block on M8 and above, and the chip grid can
+reach the M6 supply pins through M7 wherever the block leaves M7 free. The
+cells and SRAMs lie in a core inset 4.050 um
 from the west edge, 3.942 um from the east edge and 2.160 um from the south
 and north edges. No halo around the block was set or checked at chip level,
 and DRC was run on the block alone.
@@ -213,8 +215,9 @@ View                    Use                   Corner or mode     Limits
 ======================  ====================  =================  ==================================
 ``frm_top.gds``         chip layout merge     any                the SRAMs are empty cells, since
                                                                  the kit has no layout for them
-``frm_top.lef``         chip floorplan and    any                M1 to M7 blocked over the whole
-                        routing                                  die, the M6 supply pins included
+``frm_top.lef``         chip floorplan and    any                obstructions are the routed
+                        routing                                  shapes, merged, implant layers
+                                                                 included
 ``frm_top_SS.lib``,     chip timing           SS 0.63 V 100 C,   functional mode only, each corner
 ``frm_top_TT.lib``,                           TT 0.70 V 25 C,    written in its own session, no
 ``frm_top_FF.lib``                            FF 0.77 V 0 C,     input drivers, no paths between
@@ -228,13 +231,8 @@ View                    Use                   Corner or mode     Limits
 ``frm_top_shift.sdc``   flat chip timing                         number against a register clock
                                                                  pin, so they need the block's
                                                                  netlist but none of its Tcl
-``frm_top.odb``         ECOs on the routed    any                readable only by OpenROAD-based
-                        block                                    tools of a matching database
-                                                                 version
+``frm_top.odb``         ECOs on the routed    any                readable by the router that wrote
+                        block                                    it, not by the stock OpenROAD
 ``frm_top_pins.txt``    pin placement at      any                signal pins only, west to east
                         chip level                               with direction, layer and place
 ======================  ====================  =================  ==================================
-
-The abstract's supply pins lie under its own M7 blockage. A via from a chip
-grid on M8 and above would land on M7 inside that blockage, so the grid
-cannot reach the pins through the abstract as it is written.

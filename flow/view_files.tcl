@@ -14,7 +14,9 @@ if {[catch {
     write_sdc -digits 4 [file join $folder frm_top_$mode.sdc]
 
     if {$mode eq "func"} {
-        write_abstract_lef -bloat_occupied_layers [file join $folder frm_top.lef]
+        # The obstructions follow the block's own shapes, so that a chip grid
+        # can reach the M6 supply pins where M7 is free.
+        write_abstract_lef [file join $folder frm_top.lef]
         write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $folder frm_top.v]
         lappend written frm_top.lef frm_top.v
     }
