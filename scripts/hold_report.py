@@ -126,6 +126,7 @@ def check_area(report, layout, masters, netlist):
     for kind in CLASSES:
         report.line(f"{kind:<10} {count[kind]:>8} {area[kind]:>11.2f} {100 * area[kind] / standard:>12.2f}%")
     report.line(f"{'total':<10} {sum(count.values()):>8} {total:>11.2f} {100 * total / standard:>12.2f}%")
+    report.counts = count
     report.line()
     report.line(f"Standard-cell area without fill and taps: {standard:.2f} um2.")
     if unnamed:
@@ -147,7 +148,8 @@ def read_slack(path):
         if line.strip():
             key, _, value = line.strip().partition(" ")
             values[key] = value
-    for key in ("mode", "corner", "parasitics", "hold_slack_ps", "violating_endpoints", "worst_path"):
+    for key in ("mode", "corner", "parasitics", "hold_slack_ps", "violating_endpoints", "worst_path",
+                "crossing_hold_slack_ps", "crossing_worst_path"):
         if key not in values:
             raise Unreadable(f"{path} has no {key}")
     return values
@@ -161,7 +163,8 @@ def check_slack(report, folder):
             try:
                 values = read_slack(path)
                 results[mode, corner] = (float(values["hold_slack_ps"]), int(values["violating_endpoints"]),
-                                         values["worst_path"], values["parasitics"])
+                                         values["worst_path"], values["parasitics"],
+                                         float(values["crossing_hold_slack_ps"]), values["crossing_worst_path"])
             except (OSError, ValueError, Unreadable) as error:
                 results[mode, corner] = error
 
@@ -183,9 +186,33 @@ def check_slack(report, folder):
         if isinstance(result, Exception):
             report.item(f"hold/{mode}/{corner}", False, f"no measurement: {result}")
         else:
-            slack, violating, path, _ = result
+            slack, violating, path = result[:3]
             report.item(f"hold/{mode}/{corner}", slack >= 0,
                         f"worst {slack:.1f} ps, {violating} endpoints below zero, at {path}")
+    return results
+
+
+def explain_empty_classes(report, count, results):
+    """A class without hold buffers says why, the crossing class with the slack of its own paths."""
+    for kind in CLASSES:
+        if count[kind]:
+            continue
+        if kind != "crossing":
+            report.line(f"No {kind} endpoint was under the repair margin, so the class has no buffer.")
+            continue
+        report.line("No crossing path needed a hold buffer. The functional constraints move the hold check of")
+        report.line("each transfer back one clk_core cycle, since transfers are launched and captured on the")
+        report.line("clk_core edge in the middle of the clk_fab period. Worst hold slack of the paths that start")
+        report.line("or end at an xfer_ register, scan shift paths left out:")
+        report.line()
+        for mode in MODES:
+            result = results[mode, "FF"]
+            if isinstance(result, Exception):
+                report.item(f"hold/crossing/{mode}/FF", False, f"no measurement: {result}")
+            else:
+                report.item(f"hold/crossing/{mode}/FF", result[4] >= 0,
+                            f"worst {result[4]:.1f} ps at {result[5]}")
+        report.line()
 
 
 # ---------------------------------------------------------------------------
@@ -210,7 +237,9 @@ def main():
         report.line()
         check_area(report, layout, masters, netlist)
         report.line()
-        check_slack(report, options.slack)
+        results = check_slack(report, options.slack)
+        report.line()
+        explain_empty_classes(report, report.counts, results)
     except (Unreadable, OSError, ValueError, IndexError, KeyError) as error:
         report.item("read", False, f"{type(error).__name__}: {error}")
     report.close()

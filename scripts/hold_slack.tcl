@@ -19,6 +19,38 @@ if {[catch {
 
     set violating [llength [find_timing_paths -path_delay min -slack_max -0.001 \
                                 -group_path_count 1000000 -endpoint_path_count 1]]
+
+    # Crossing paths: those that start or end at an xfer_ register, scan
+    # shift paths into SI and SE left out
+    set crossing_cells {}
+    foreach cell [all_registers] {
+        if {[string match *xfer_* [get_full_name $cell]]} {
+            lappend crossing_cells $cell
+        }
+    }
+    if {![llength $crossing_cells]} {
+        error "no xfer_ register found"
+    }
+    set crossing_paths [concat \
+        [find_timing_paths -path_delay min -from $crossing_cells -sort_by_slack \
+             -group_path_count 2000 -endpoint_path_count 1] \
+        [find_timing_paths -path_delay min -to $crossing_cells -sort_by_slack \
+             -group_path_count 2000 -endpoint_path_count 1]]
+    set crossing_worst ""
+    foreach path $crossing_paths {
+        if {[regexp {/(SI|SE)$} [get_full_name [get_property $path endpoint]]]} {
+            continue
+        }
+        if {$crossing_worst eq "" || [get_property $path slack] < [get_property $crossing_worst slack]} {
+            set crossing_worst $path
+        }
+    }
+    if {$crossing_worst eq ""} {
+        error "no hold check on a crossing path is timed"
+    }
+    set crossing_slack [get_property $crossing_worst slack]
+    set crossing_start [get_full_name [get_property $crossing_worst startpoint]]
+    set crossing_end   [get_full_name [get_property $crossing_worst endpoint]]
 } message]} {
     puts "FAIL hold/$mode/$corner: cannot measure: $message"
     exit 1
@@ -35,6 +67,8 @@ puts $handle "parasitics $parasitics"
 puts $handle [format "hold_slack_ps %.1f" $slack]
 puts $handle "violating_endpoints $violating"
 puts $handle "worst_path $start -> $end"
+puts $handle [format "crossing_hold_slack_ps %.1f" $crossing_slack]
+puts $handle "crossing_worst_path $crossing_start -> $crossing_end"
 close $handle
 
 puts [format "hold slack in %s mode at %s: %.1f ps, %d endpoints below zero, worst %s -> %s" \

@@ -126,7 +126,7 @@ hold-report-bad:
 	! $(PYTHON) $(FRM_ROOT)/scripts/hold_report.py --def $(VERIFY_CASES)/hold_bad/frm_top.def \
 	    --netlist $(VERIFY_CASES)/hold_bad/frm_top.v --slack $(VERIFY_CASES)/hold_bad > $(HOLD_BAD)/report.txt
 	@cat $(HOLD_BAD)/report.txt
-	$(call expect_failures,$(HOLD_BAD)/report.txt,hold/area hold/func/FF hold/shift/SS hold/shift/TT)
+	$(call expect_failures,$(HOLD_BAD)/report.txt,hold/area hold/func/FF hold/shift/SS hold/shift/TT hold/crossing/func/FF)
 	$(call timing_session,FF,func,hold_slack.tcl,$(HOLD_BAD)/hold_func_FF,,$(HOLD_BAD)/missing.def,none)
 	@grep "^FAIL" $(HOLD_BAD)/hold_func_FF.log
 	@[ "$$(cat $(HOLD_BAD)/hold_func_FF.status)" != 0 ] || { echo "missed: the session passed"; exit 1; }
