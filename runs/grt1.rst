@@ -15,7 +15,7 @@ horizontal layer over the SRAMs.
 
 .. code-block:: text
 
-   [INFO GRT-9038] Overflow: 132 tracks on 131 gcell edges, 0 edges short of tracks.
+   Overflow: 132 tracks on 131 gcell edges, 0 edges short of tracks.
    M2  2 / 0 / 21    M4  1 / 0 / 20    M6  1 / 0 / 70
 
 Each SRAM has its control and upper write-data pins at the top of its pin
