@@ -71,6 +71,11 @@ export BUFFER_PORTS_ARGS             = -buffer_cell BUFx2_ASAP7_75t_R
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
+# The last global-route overflows sat in the channel of SRAMs 0 and 1,
+# where the write-data muxes of both slices stood at 55 to 65% density
+# beside the SRAM pins. One site of padding in global placement spreads
+# them, and detailed placement packs without it.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 
 # ---------------------------------------------------------------------------
 # Routing layers
