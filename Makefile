@@ -41,6 +41,7 @@ CI_STEPS = model-test \
            reset-xcheck \
            reset-xcheck-bad \
            cell-targets-bad \
+           unit-size-bad \
            place \
            equiv \
            equiv-bad \
