@@ -1,3 +1,7 @@
+// ---------------------------------------------------------------------------
+// files.f      RTL sources of frm_top
+// ---------------------------------------------------------------------------
+
 rtl/frm_reset_sync.sv
 rtl/frm_clock_mux.sv
 rtl/frm_clock_gate.sv
