@@ -47,9 +47,13 @@ proc path_cells {path} {
     return $cells
 }
 
+# The scan input buffers are dont_touch and keep their cells.
 proc swap_threshold {names flavor} {
     foreach name $names {
         set inst [get_cells $name]
+        if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+            continue
+        }
         set master [get_property $inst ref_name]
         if {![regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$flavor" target] || $target eq $master} {
             continue
