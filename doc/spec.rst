@@ -493,11 +493,14 @@ Each functional clock has one tree rooted at its pin, with ``frm_clock_mux``
 for ``scan_clk`` at the root. The SRAM clock pins hang on the register tree of
 their channel, not on a separate macro tree. Each SRAM takes its own buffer,
 fed from the net one level above the nearest register leaf, so it is clocked
-about one buffer stage before the registers of its channel. That early clock
-gives the SRAM input pins hold margin, and the macro class took 31.0 um2 of
-hold buffers in run ``full6``. Insertion is at most 350 ps on each clock and
-skew at most 80 ps within each domain, and the two trees meet within 80 ps
-at the crossing registers, with 20 ps as the aim. Clock gates
+before the registers of its channel. That early clock gives the SRAM input
+pins hold margin. The buffer is then made weaker until the SRAM clock pin is
+at most 28 ps before the registers' mean arrival at the slow corner, so that
+the SRAMs do not set the skew of ``clk_core``. The falling-edge phase sampler
+is delayed in small steps to 20 ps after the mean, because its scan input has
+half a cycle from its port in functional mode. Insertion is at most 350 ps on
+each clock and skew at most 80 ps within each domain, and the two trees meet
+within 80 ps at the crossing registers, with 20 ps as the aim. Clock gates
 (``frm_clock_gate``, the kit's ICG with its test enable) sit on each
 statistics channel, the decode pipeline, each packer slice and each gearbox
 slice.
