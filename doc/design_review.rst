@@ -192,7 +192,7 @@ register through any of them, for the reason given.
 4. Status
 =========
 
-Every covering test above passed in sign-off run ``full6``: the twelve
+Every covering test above passed in sign-off run ``rel1``: the twelve
 testbench runs on the RTL and on the final netlist, and the hold report by
 class at SS, TT and FF in both modes. The buffer and sequence models ran
 to completion in ``make model`` at commit ``f6e10cd``, and their sources

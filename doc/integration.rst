@@ -16,8 +16,8 @@ four receive ports of the bridge, and each port is the same layout. Its
 ports, registers and visible behavior are given in the interface
 specification, and its size in the specification, section 6.1.
 
-Figures in these notes come from run ``full6``, the sign-off run of the
-frozen design, unless a row names another source.
+Figures in these notes come from run ``rel1``, the sign-off run of
+release 1.0, unless a row names another source.
 
 2. Pins
 =======
@@ -79,11 +79,11 @@ hold uncertainty of 10 ps. The paths between the two clocks stay inside the
 block and are not in its Liberty views, so chip timing cannot check them.
 Skew between the two pins adds to the difference of the trees' arrivals at
 the crossing registers. That difference must stay within 80 ps, and in run
-``full6`` it was 22.3 ps at SS, 15.9 ps at TT and 12.0 ps at FF. Pin skew
+``rel1`` it was 1.8 ps at SS, 0.5 ps at TT and 1.4 ps at FF. Pin skew
 beyond the 10 ps of uncertainty was not timed.
 
-Insertion delay at SS in run ``full6`` was 282.0 ps on ``clk_core`` and
-264.8 ps on ``clk_fab``.
+Insertion delay at SS in run ``rel1`` was 266.8 ps on ``clk_core`` and
+239.7 ps on ``clk_fab``.
 
 4. Resets
 =========
@@ -136,7 +136,7 @@ not timed as a mode of its own.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Each scan input has
 its own buffer, and each scan output is the last flop of its chain ANDed
 with ``scan_en``, so it stays low in functional operation. Every chain keeps
-to one clock tree. The chains of run ``full6`` are listed below. Chain 9
+to one clock tree. The chains of run ``rel1`` are listed below. Chain 9
 begins with a falling-edge flop, the phase detector's sampler, so its scan
 input reaches the second flop in the same ``scan_clk`` cycle, and the chain
 shifts in one cycle fewer than it holds flops.
@@ -180,9 +180,9 @@ because the scan flops check their scan inputs there too.
 
 The block takes 3% per rail of the chip's static IR-drop budget, measured
 from its M6 supply pins, and the chip grid must keep its own drop to those
-pins within the rest. In run ``full6`` the block's own drop was 0.79%.
-Power with the activity of the testbench's workload run was 97.8 mW in the
-same run.
+pins within the rest. In run ``rel1`` the block's own drop was 0.55%.
+Power with the activity of the testbench's workload run was 97.5 mW at TT
+in the same run. Both are estimates (section 8).
 
 The abstract carries the block's own shapes on M1 to M7 as obstructions.
 Chip wires may cross the block on M8 and above, and the chip grid can

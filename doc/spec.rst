@@ -367,14 +367,14 @@ bottom of that range, the frozen RTL is larger than the estimate, so the
 planned size is corrected to the figures below. No logic was added or
 removed to meet the first estimate, and the sign-off ceiling of 96,000 cells
 is unchanged. The following table compares the estimate with synthesis and
-with the routed block of run ``full6``.
+with the routed block of release run ``rel1``.
 
 =========================  ====================  ===========  =================
-Figure                     First estimate        Synthesized  Routed, ``full6``
+Figure                     First estimate        Synthesized  Routed, ``rel1``
 =========================  ====================  ===========  =================
-Standard cells             48,000 placed              51,090             64,258
+Standard cells             48,000 placed              51,090             64,450
 Flip-flops                 12,500                     13,938             13,938
-Standard-cell area (um2)   7,500 after layout          8,031             10,034
+Standard-cell area (um2)   7,500 after layout          8,031             10,025
 SRAM macros                9                               9                  9
 =========================  ====================  ===========  =================
 
@@ -407,25 +407,25 @@ Total                              51,090          37,093  13,938     8,031.0
 =================================  ======  ==============  ======  ==========
 
 Layout adds the cells in the following table, which the same target wrote
-from the routed netlist of run ``full6``.
+from the routed netlist of run ``rel1``.
 
 =====================================  =======  ==========
 Cells added in layout                    Cells  Area (um2)
 =====================================  =======  ==========
-hold buffers                             6,154       363.8
-repair buffers and inverters             6,032       428.5
-repair remapped logic                    1,063       107.4
-clock tree buffers                         455       103.5
-port buffers                               642        46.8
+hold buffers                             5,812       344.0
+repair buffers and inverters             6,563       452.8
+repair remapped logic                      890        91.1
+clock tree buffers                         524       105.7
+port buffers                               740        54.0
 scan input buffers and output gates         32         2.6
 tie cells                                   18         0.8
-synthesized cells removed or replaced   -1,228
-Change from synthesis                  +13,168
+synthesized cells removed or replaced   -1,219
+Change from synthesis                  +13,360
 =====================================  =======  ==========
 
 Synthesis alone is 3,090 cells over the estimate for the placed block, and
-most of the difference lies in layout, where hold repair adds 6,154 small
-hold cells and timing repair 7,095 buffers, inverters and remapped gates.
+most of the difference lies in layout, where hold repair adds 5,812 small
+hold cells and timing repair 7,453 buffers, inverters and remapped gates.
 The flops exceed their estimate by 1,438. The gearbox holds the largest
 share of them, 5,018, in three skid words and the output register of 1,248
 flops each.
@@ -448,7 +448,7 @@ Core     282.528 x 140.940    39,819      2.005
 
 The core starts 4.050 um from the west edge and 2.160 um from the south
 edge of the die. Scan, the clock trees and repair raise the placed
-utilization to 55.2% in run ``full6``.
+utilization to 55.2% in run ``rel1``.
 
 6.3 Macros and logic
 --------------------
