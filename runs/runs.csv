@@ -14,3 +14,12 @@ full5,b0a53b8,signoff,8,64114,13938,10017,55.2,9.8,0,3.3,3,0,port registers padd
 full6,ce99ff5,signoff,8,64258,13938,10034,55.2,22.7,0,7.4,5,0,make signoff: open on mutants alone; every own check passes
 eco1,c0e27e4,eco,8,,13938,,,22.9,0,7.4,,0,post-route ECO on the full6 layout: nothing to do and the layout copied unchanged
 eco1-bad,c0e27e4,eco,8,,13938,,,5.8,0,7.4,,0,broken copy at setup -97.4 and hold -5.0 ps: 10 cells resized and 18 hold buffers; sign-off slack passes
+grt2-a,,global route,8,,,,,4.5,0,,33,0,channel density held to 40% by partial blockages: overflow moved to the channel mouth
+grt2-b,,global route,8,,,,,0.6,0,,40,0,channel density held to 30%
+grt2-c,,global route,8,,,,,8.3,0,,8,0,40% and a whole route after repair
+grt2-d,,global route,8,,,,,13.4,0,,25,0,50% and a whole route after repair
+skew1,7116abc,signoff slack,8,,13938,,,25.8,0,8.4,3,0,SLVT scan input buffers and sampler and SRAM clocks set against the mean: clk_core skew 48.1 ps at SS (from 76.1)
+grt2-e,,global route,8,,,,,6.1,0,,1,0,whole route after repair and placement density 0.55
+grt2-f,b7ac526,global route,8,,,,,13.6,0,,0,0,whole route after repair and one site of padding in global placement: taken
+full7,95093f7,signoff,8,64034,13938,10083,55.3,25.8,0,9.4,3,0,clean checkout: open on mutants alone (25 of 30); the ECO bad case stopped on a dont_touch cell
+full8,f6f3d11,signoff,8,64450,13938,10025,55.2,22.1,0,9.6,0,0,make signoff: open on mutants alone (25 of 30); every own check passes
