@@ -230,3 +230,33 @@ reset-xcheck-bad:
 	@! cmp -s $(XCHECK_DIR)/bad/rtl/frm_gearbox.sv rtl/frm_gearbox.sv || { echo "missed: the edit changed nothing"; exit 1; }
 	@grep -q "BENCH FAIL.*unknown" $(XCHECK_DIR)/bad/simulation.log || { echo "missed: no unknown output reported"; exit 1; }
 	@echo "bad reset case failed as expected"
+
+# ---------------------------------------------------------------------------
+# Packer slice proof
+# ---------------------------------------------------------------------------
+
+SLICE_PROOF_DIR  = $(BUILD_DIR)/verify/slice_proof
+SLICE_CASES      = $(VERIFY_CASES)/slice_proof
+
+# Edit, slice index and folder. The engine's verdict stays beside its log.
+define slice_proof
+	@mkdir -p $(3)
+	rm -rf $(3)/proof $(3)/proof.log $(3)/proof.status
+	$(PYTHON) $(FRM_ROOT)/scripts/slice_proof.py --root $(FRM_ROOT) --edit $(1) --slice $(2) --out $(3)
+	cd $(3) && timeout 1800 sby -f proof.sby > proof.log 2>&1; echo $$? > $(3)/proof.status; tail -3 $(3)/proof.log
+endef
+
+# Slice 7 with the open flag of segment 15 held set must match the
+# original slice at every output.
+.PHONY: slice-proof slice-proof-bad
+slice-proof:
+	$(call slice_proof,$(SLICE_CASES)/open_flag.sed,7,$(SLICE_PROOF_DIR)/open_flag)
+	@[ "$$(cat $(SLICE_PROOF_DIR)/open_flag/proof.status)" = 0 ] && grep -q "DONE (PASS" $(SLICE_PROOF_DIR)/open_flag/proof.log
+
+# Both segments of slice 7 take the wrong tag in the copy, which moves a
+# commit, and the engine must give a counterexample.
+slice-proof-bad:
+	$(call slice_proof,$(SLICE_CASES)/tag_both.sed,7,$(SLICE_PROOF_DIR)/tag_both)
+	@grep -q "DONE (FAIL" $(SLICE_PROOF_DIR)/tag_both/proof.log || { echo "missed: no counterexample"; exit 1; }
+	@grep -q "failed assertion" $(SLICE_PROOF_DIR)/tag_both/proof.log || { echo "missed: no failed assertion"; exit 1; }
+	@echo "bad slice proof case failed as expected"
