@@ -171,9 +171,11 @@ register through any of them, for the reason given.
 - 3 (slice 7 tags its end segment with the next packet's tag): segment 14 of
   the same packet shares the row and keeps the right tag until the row is
   written, so the commit waits exactly as before.
-- 24 (slice 7 marks segment 15 open for good): a row with segment 15 and no
-  segment 14 never occurs, and a rewind that drops a closed segment 15 still
-  writes the row's data.
+- 24 (slice 7 marks segment 15 open for good): a property check
+  (``make slice-proof``, with the real lane decode and compaction and free
+  read requests) proves that a slice 7 with this edit matches the original at
+  its SRAM pins, its SOP copy and the commit run in every cycle from a zero
+  start, but sign-off still counts it as a survivor.
 - 27 (slice 5 sets bit 0 of the tag of segment 11): segment 10 of the same
   packet marks the right tag, and a younger packet seven tags on never waits
   while an older one is uncommitted.
@@ -188,6 +190,9 @@ register through any of them, for the reason given.
 - 103 (control draw; committed descriptors stay in the tail queue while the
   descriptor SRAM holds pairs): no case that changes the order or timing of
   the output was found, and none was proved impossible.
+
+The same property check with the edits of 3 and 27 reached no verdict, so
+those two rest on the reasons given above.
 
 4. Status
 =========
