@@ -63,7 +63,8 @@ test:
 # writes the hand-off views. Every step runs; any failure fails the target.
 OWN_CHECKS = reset-xcheck reset-xcheck-bad scan-sim scan-sim-bad \
              clock-measure clock-measure-bad hold-report hold-report-bad \
-             cell-targets cell-targets-bad check-floorplan eco-bad views
+             cell-targets cell-targets-bad check-floorplan \
+             slice-proof slice-proof-bad eco-bad views
 
 .PHONY: signoff signoff-own
 signoff: final

@@ -165,8 +165,9 @@ A mutant that survived sign-off showed the weakness of the testbench below.
      - ``mixed`` (352 commit timing cases, each end segment and EOP phase,
        with and without reads); every run's ``COMMIT_LATENCY`` check
 
-The mutants below survive the testbench. No input reaches an output or a
-register through any of them, for the reason given.
+The mutants below survive the testbench. Each comes with the reason why no
+input reaches an output or a register through it. Mutant 24 is proved so by
+a property check. The others rest on the reasons given.
 
 - 3 (slice 7 tags its end segment with the next packet's tag): segment 14 of
   the same packet shares the row and keeps the right tag until the row is
