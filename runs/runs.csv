@@ -23,3 +23,4 @@ grt2-e,,global route,8,,,,,6.1,0,,1,0,whole route after repair and placement den
 grt2-f,b7ac526,global route,8,,,,,13.6,0,,0,0,whole route after repair and one site of padding in global placement: taken
 full7,95093f7,signoff,8,64034,13938,10083,55.3,25.8,0,9.4,3,0,clean checkout: open on mutants alone (25 of 30); the ECO bad case stopped on a dont_touch cell
 full8,f6f3d11,signoff,8,64450,13938,10025,55.2,22.1,0,9.6,0,0,make signoff: open on mutants alone (25 of 30); every own check passes
+rel1,d949792,release,8,64450,13938,10025,55.2,22.1,0,9.6,0,0,clean checkout: make signoff open on mutants alone (25 of 30); every own check passes; make model passes; signoff --release fails on mutants

@@ -2,17 +2,17 @@ name,figure,value
 frm,bench_eop_commit_cycles_max,7
 frm,bench_fab_segments_per_cycle,16
 frm,bench_rx_blocks_per_cycle,8
-frm,cell_area_um2,10034.1
+frm,cell_area_um2,10024.9
 frm,core_area_um2,39819.5
 frm,die_area_um2,42200.9
 frm,excepted_endpoints,5098
 frm,exceptions,14
-frm,hold_slack_ns,0.007367
+frm,hold_slack_ns,0.009605
 frm,max_delays_ns,3
 frm,multicycles,1
 frm,period_ns,1
-frm,power_mw,97.7577
-frm,setup_slack_ns,0.022657
+frm,power_mw,97.5204
+frm,setup_slack_ns,0.022064
 frm,synth_cells,51090
 frm,timed_endpoints,60758
-frm,wire_length_um,707804
+frm,wire_length_um,742673
