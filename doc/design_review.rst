@@ -201,5 +201,4 @@ those two rest on the reasons given above.
 Every covering test above passed in sign-off run ``rel1``: the twelve
 testbench runs on the RTL and on the final netlist, and the hold report by
 class at SS, TT and FF in both modes. The buffer and sequence models ran
-to completion in ``make model`` at commit ``f6e10cd``, and their sources
-have not changed since. No finding is open.
+to completion in ``make model`` in the same run. No finding is open.

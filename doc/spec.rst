@@ -856,14 +856,14 @@ table gives the runs.
 Run                            fab_ready              Input bound                 States        Time
 =============================  =====================  ==========================  ============  ==========
 sequence model                 none                   none                        5,913         under 1 s
-buffer, ready high             always high            none                        566,571       43 s
-buffer, ready alternate        high every other       5 packets a run             2,421,927     105 s
+buffer, ready high             always high            none                        566,571       31 s
+buffer, ready alternate        high every other       5 packets a run             2,421,927     79 s
                                clk_fab cycle
-buffer, ready half             high two cycles in     packets of at most 3        1,514,510     102 s
+buffer, ready half             high two cycles in     packets of at most 3        1,514,510     73 s
                                four                   stored segments
 =============================  =====================  ==========================  ============  ==========
 
-States and times are from ``make model`` at commit ``f6e10cd``. Times are
+States and times are from ``make model`` in release run ``rel1``. Times are
 wall-clock seconds of the search on four threads of a shared machine, so
 they vary from run to run.
 
@@ -898,8 +898,8 @@ The models leave the following out.
   It does not show that the buffer drains while packets keep arriving.
 * Timing of the pipeline before the packer. Decode, compaction and the
   broadcast are taken as one step, and the CRC result is taken as known when
-  a packet ends. The 10-cycle EOP-to-commit limit is checked by the
-  testbench's assertion. The buffer model checks only its own part, the two
+  a packet ends. The EOP-to-commit time is checked exactly by the
+  testbench (section 3.3). The buffer model checks only its own part, the two
   write slots of rule 2.
 * Throughput. Besides the credit check with fab_ready high, the models check
   safety and drain, not rate. The rate of 16 segments per clk_fab cycle is
