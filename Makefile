@@ -8,6 +8,7 @@ SHELL := /bin/bash
 all: place
 
 include flow/flow.mk
+include eco/eco.mk
 include tools/equiv.mk
 include model/model.mk
 include model/murphi/model.mk
