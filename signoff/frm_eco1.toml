@@ -97,3 +97,44 @@ reason = "CONTROL bits 0 and 1 are the only writable bits"
 what   = "constant_output"
 names  = ["fab_err[1]", "fab_err[2]", "fab_err[3]", "fab_err[4]", "fab_err[5]", "fab_err[6]", "fab_err[7]", "fab_err[8]", "fab_err[9]", "fab_err[10]", "fab_err[11]", "fab_err[12]", "fab_err[13]", "fab_err[14]", "fab_err[15]"]
 reason = "the segment that closes a packet after a core reset is always segment 0"
+
+# ---------------------------------------------------------------------------
+# Frozen layout
+# ---------------------------------------------------------------------------
+
+# The ECO starts from the routed and filled 1.0 layout. The five new
+# registers are sinks that the clock tree gains: each hangs on a leaf of
+# the clock that the patched netlist gives it. The five gates removed are
+# the old logic of STATUS and ID read data bits 0 and 1 in the AHB-Lite
+# slave, which drives nothing once the new logic takes its place.
+[frozen]
+start  = "build/frm/results/asap7/frm/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_ahb.stat_flag_clear_fab$_SDFF_PP0_",       # clear request, clk_fab
+    "u_stats.xfer_fab_flag_clear$_SDFFE_PP0P_",   # its transfer register
+    "u_stats.flag_clear_core$_SDFF_PP0_",         # one-cycle clear pulse
+    "u_stats.overflow_flag$_SDFF_PP0_",           # the flag
+    "u_stats.xfer_core_overflow$_DFFE_PP_",       # phased copy for STATUS
+    "_056631_",                                   # address decode of the old read data
+    "_056649_",                                   # old read data bit 0 and 1 logic
+    "_056650_",
+    "_056651_",
+    "_056652_",
+]
+reason = "revision 1.1 adds five registers and replaces the logic of read data bits 0 and 1; nothing else may change"
+
+# ---------------------------------------------------------------------------
+# ECO targets
+# ---------------------------------------------------------------------------
+
+# No start cell moves. The change set holds 38 cells (5 registers and 33
+# gates copied from the patched netlist), and the timing ECO may add up to
+# two hold buffers for each new register.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 48
