@@ -202,8 +202,13 @@ scan-sim-bad:
 # Four-state reset simulation
 # ---------------------------------------------------------------------------
 
-XCHECK_DIR       = $(BUILD_DIR)/verify/xcheck
+XCHECK_DIR      ?= $(BUILD_DIR)/verify/xcheck
 XCHECK_CUT       = $(VERIFY_CASES)/xcheck_bad/unreset.sed
+
+# The models and the testbench are taken from beside the RTL file list,
+# so that a patched copy of the sources brings its own.
+XCHECK_MODELS   ?= $(dir $(RTL_FILE_LIST))sim_files.f
+XCHECK_BENCH    ?= $(patsubst %rtl/,%tb/,$(dir $(RTL_FILE_LIST)))frm_tb.f
 
 # The RTL and the testbench's xcheck run in the four-state simulator:
 # folder and RTL edit. The bench fails on any unknown control output from
@@ -212,7 +217,7 @@ define xcheck_simulation
 	@mkdir -p $(1)/rtl
 	rm -f $(1)/simulation.log $(1)/simulation.status
 	for file in $(RTL_SOURCES); do sed -e "" $(2) $$file > $(1)/rtl/$$(basename $$file); done
-	{ grep -v "^-f" rtl/sim_files.f; printf "$(abspath $(1))/rtl/%s\n" $(notdir $(RTL_SOURCES)); cat tb/frm_tb.f; } > $(1)/files.f
+	{ grep -v "^-f" $(XCHECK_MODELS); printf "$(abspath $(1))/rtl/%s\n" $(notdir $(RTL_SOURCES)); cat $(XCHECK_BENCH); } > $(1)/files.f
 	$(call sim_run,$(1)/files.f,frm_tb,+test=xcheck +seed=1) > $(1)/simulation.log 2>&1; \
 	    echo $$? > $(1)/simulation.status; tail -3 $(1)/simulation.log
 endef
@@ -227,7 +232,8 @@ reset-xcheck:
 # run must fail on an unknown output.
 reset-xcheck-bad:
 	$(call xcheck_simulation,$(XCHECK_DIR)/bad,-f $(XCHECK_CUT))
-	@! cmp -s $(XCHECK_DIR)/bad/rtl/frm_gearbox.sv rtl/frm_gearbox.sv || { echo "missed: the edit changed nothing"; exit 1; }
+	@! cmp -s $(XCHECK_DIR)/bad/rtl/frm_gearbox.sv $(filter %/frm_gearbox.sv,$(RTL_SOURCES)) \
+	    || { echo "missed: the edit changed nothing"; exit 1; }
 	@grep -q "BENCH FAIL.*unknown" $(XCHECK_DIR)/bad/simulation.log || { echo "missed: no unknown output reported"; exit 1; }
 	@echo "bad reset case failed as expected"
 
