@@ -8,18 +8,25 @@ VIEW_FILES     = $(addprefix view-files-,$(VERIFY_MODES))
 VIEW_STEMS     = $(foreach corner,$(VERIFY_CORNERS),$(VIEW_DIR)/timing_$(corner)) \
                  $(foreach mode,$(VERIFY_MODES),$(VIEW_DIR)/files_$(mode))
 
+# A layout made outside the flow's stages leaves this empty, so that its
+# views take none of them.
+VIEW_LAYOUT   ?= $(RESULTS)/6_final.gds
+
+.PHONY: views
+views: layout-views
+
 # Liberty at each corner, constraints of each mode, abstract, netlist,
 # parasitics, GDS, routed database and pin order, all from the final layout.
-.PHONY: views $(VIEW_TIMING) $(VIEW_FILES)
-views: $(VIEW_TIMING) $(VIEW_FILES)
+.PHONY: layout-views $(VIEW_TIMING) $(VIEW_FILES)
+layout-views: $(VIEW_TIMING) $(VIEW_FILES)
 	cp $(RESULTS)/6_final.spef $(VIEW_DIR)/frm_top.spef
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/frm_top.gds
 	cp $(RESULTS)/6_final.odb $(VIEW_DIR)/frm_top.odb
 	$(PYTHON) $(FRM_ROOT)/scripts/pin_order.py --def $(RESULTS)/6_final.def --output $(VIEW_DIR)/frm_top_pins.txt
 	$(call collect_sessions,$(VIEW_STEMS))
 
-$(VIEW_TIMING): view-timing-%: $(RESULTS)/6_final.gds
+$(VIEW_TIMING): view-timing-%: $(VIEW_LAYOUT)
 	$(call timing_session,$*,func,../flow/view_timing.tcl,$(VIEW_DIR)/timing_$*,propagated,$(RESULTS)/6_final.def,$(RESULTS)/6_final.spef)
 
-$(VIEW_FILES): view-files-%: $(RESULTS)/6_final.gds
+$(VIEW_FILES): view-files-%: $(VIEW_LAYOUT)
 	$(call timing_session,SS,$*,../flow/view_files.tcl,$(VIEW_DIR)/files_$*,propagated,$(RESULTS)/6_final.def,$(RESULTS)/6_final.spef)
