@@ -15,6 +15,7 @@ include model/murphi/model.mk
 include scripts/floorplan.mk
 include scripts/signoff.mk
 include flow/views.mk
+include scripts/eco_signoff.mk
 
 SIGNOFF_CONFIG ?= signoff/frm.toml
 SIGNOFF_OUT    ?= build/signoff
