@@ -18,6 +18,7 @@ include flow/views.mk
 include scripts/eco_signoff.mk
 
 SIGNOFF_CONFIG ?= signoff/frm.toml
+ECO_CONFIG     ?= signoff/frm_$(ECO_NAME).toml
 SIGNOFF_OUT    ?= build/signoff
 SIGNOFF_CORES  ?= 8
 PLACED_DEF      = $(RESULTS)/3_place.def
@@ -62,19 +63,31 @@ test:
 
 # Rebuilds the level to GDS, runs the sign-off command with its record,
 # then the project's own target checks, each beside its bad case, and
-# writes the hand-off views. Every step runs; any failure fails the target.
+# writes the hand-off views. Revision 1.1 follows in the same way on the
+# layout of its ECO stage. Every step runs; any failure fails the target.
 OWN_CHECKS = reset-xcheck reset-xcheck-bad scan-sim scan-sim-bad \
              clock-measure clock-measure-bad hold-report hold-report-bad \
              cell-targets cell-targets-bad check-floorplan \
              slice-proof slice-proof-bad eco-bad layout-views
 
-.PHONY: signoff signoff-own
+.PHONY: signoff signoff-run signoff-own
 signoff: final
-	scripts/run_steps.sh signoff-run signoff-own
+	scripts/run_steps.sh signoff-run signoff-own signoff-$(ECO_NAME)
 
-.PHONY: signoff-run
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/frm
 
 signoff-own:
 	scripts/run_steps.sh $(OWN_CHECKS)
+
+# Revision 1.1 alone. Its run adds its own rows to the record beside those
+# of release 1.0.
+.PHONY: signoff-$(ECO_NAME) signoff-run-$(ECO_NAME) signoff-own-$(ECO_NAME)
+signoff-$(ECO_NAME): $(ECO_NAME)-final
+	scripts/run_steps.sh signoff-run-$(ECO_NAME) signoff-own-$(ECO_NAME)
+
+signoff-run-$(ECO_NAME):
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/frm_$(ECO_NAME)
+
+signoff-own-$(ECO_NAME):
+	scripts/run_steps.sh $(ECO_CHECK_STEPS)

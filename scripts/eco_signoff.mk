@@ -2,6 +2,42 @@
 # eco_signoff.mk    Own checks and views of the ECO's layout
 # ---------------------------------------------------------------------------
 
+ECO_RESULTS    ?= $(ECO_BUILD_DIR)/results/asap7/frm/base
+ECO_REPORTS    ?= $(ECO_BUILD_DIR)/reports/asap7/frm/base
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+# Each check runs as it does on release 1.0, in a make of the ECO's build
+# folder and its patched sources. The stage is fixed, so that a missing
+# final layout fails rather than falls back to a placed one. The bad cases
+# judge the checks and not the layout, so they run on 1.0 alone.
+ECO_CHECK_MAKE  = $(MAKE) --no-print-directory \
+                  BUILD=$(ECO_BUILD) \
+                  RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f \
+                  VERIFY_STAGE=6_final \
+                  FLOORPLAN_DEF=$(ECO_RESULTS)/6_final.def \
+                  FLOORPLAN_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
+                  VIEW_LAYOUT=
+
+ECO_CHECKS      = reset-xcheck scan-sim clock-measure hold-report cell-targets check-floorplan layout-views
+ECO_CHECK_STEPS = $(addprefix $(ECO_NAME)-,$(ECO_CHECKS))
+
+.PHONY: $(ECO_CHECK_STEPS)
+$(ECO_CHECK_STEPS): $(ECO_NAME)-%:
+	$(ECO_CHECK_MAKE) $*
+
+$(ECO_NAME)-reset-xcheck: eco-source
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+.PHONY: $(ECO_NAME)-views
+$(ECO_NAME)-views: $(ECO_NAME)-final
+	$(ECO_CHECK_MAKE) layout-views
+
 # ---------------------------------------------------------------------------
 # Flow stages in the ECO's build folder
 # ---------------------------------------------------------------------------
