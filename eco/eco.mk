@@ -117,3 +117,26 @@ $(ECO_RESULTS)/6_final.gds: $(STAMP_DIR)/$(ECO_NAME)_final.sha
 	$(LATE_MAKE) WORK_HOME=$(ECO_BUILD_DIR) do-gds
 
 endif
+
+# ---------------------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------------------
+
+ifneq ($(BUILD_DIR),$(ECO_BUILD_DIR))
+
+# The picture takes the Python that has the layout viewer's module.
+IMAGE_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+
+# The new cells are those the patch added and the hold buffers and other
+# cells that the timing ECO added after it.
+.PHONY: $(ECO_NAME)-image
+$(ECO_NAME)-image: $(ECO_BUILD_DIR)/frm_$(ECO_NAME).png
+
+$(ECO_BUILD_DIR)/frm_$(ECO_NAME).png: $(ECO_RESULTS)/6_final.gds $(FRM_ROOT)/flow/eco_image.py
+	{ sed -n '/^Cells added, with/,/^$$/p' $(ECO_REPORTS)/5_3_patch.txt | awk 'NF == 4 { print $$1 }'; \
+	  awk '$$2 == "-" && $$3 ~ /ASAP7/ { print $$1 }' $(ECO_REPORTS)/5_4_eco.txt; } > $(ECO_BUILD_DIR)/new_cells.txt
+	$(IMAGE_PYTHON) $(FRM_ROOT)/flow/eco_image.py --gds $(ECO_RESULTS)/6_final.gds --def $(ECO_RESULTS)/6_final.def \
+	    --cells $(ECO_BUILD_DIR)/new_cells.txt --macro-lef $(filter %fakeram_256x128.lef %fakeram_256x64.lef,$(ECO_LEFS)) \
+	    --output $@
+
+endif
