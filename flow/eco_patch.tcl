@@ -49,6 +49,7 @@ global_route -start_incremental
 # Edits of the change set
 # ---------------------------------------------------------------------------
 
+set core_bottom   [[$block getCoreArea] yMin]
 set new_cells     {}
 set new_registers {}
 set loose_nets    {}
@@ -105,7 +106,7 @@ proc reference_net {reference} {
                 set net [new_net]
                 $bterm connect $net
             }
-            return $net
+            return [port_buffer_net $bterm $net]
         }
         tie {
             set master [expr {$name ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
@@ -116,6 +117,27 @@ proc reference_net {reference} {
         }
     }
     utl::error FLW 983 "ECO: unknown reference $reference."
+}
+
+# Logic takes an input port through its port buffer, as in the rest of
+# the layout. A port that the frozen design left unread gets one here,
+# placed at its pin.
+proc port_buffer_net {bterm net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    set name "eco1_input_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]"
+    set buffer [eco_cell [string trimright $name _] BUFx2_ASAP7_75t_R]
+    [$buffer findITerm A] connect $net
+    set buffered [new_net]
+    [$buffer findITerm Y] connect $buffered
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [expr {max([$box yMin], $::core_bottom)}]
+    $buffer setPlacementStatus PLACED
+    return $buffered
 }
 
 proc eco_cell {name master} {

@@ -4,12 +4,12 @@
 # ---------------------------------------------------------------------------
 
 import argparse
-import gzip
-import os
-import subprocess
 import collections
+import gzip
 import hashlib
+import os
 import re
+import subprocess
 import sys
 
 sys.setrecursionlimit(200000)
@@ -245,38 +245,6 @@ def gate_enable(netlist, key):
     return [pins["ENA"], pins["SE"]]
 
 
-def cone_leaves(netlist, net, seen=None):
-    """Register, clock-gate, macro and port names behind a net."""
-    seen = set() if seen is None else seen
-    leaves = set()
-    stack = [net]
-    while stack:
-        net = stack.pop()
-        if net in seen or net not in netlist.drivers:
-            continue
-        seen.add(net)
-        kind, name, pin = netlist.drivers[net]
-        if kind == "port" or netlist.is_boundary(name):
-            leaves.add(name)
-            continue
-        for input_pin, input_net in netlist.pins(name).items():
-            if netlist.direction(name, input_pin) != "OUTPUT":
-                stack.append(input_net)
-    return leaves
-
-
-def in_units(netlist, key, net, units):
-    """An endpoint of a changed unit, or an output port that a register of
-    one drives. The logic of every other endpoint is the same RTL as in the
-    frozen design, and synthesis may only have used other don't-care
-    choices there."""
-    def inside(name):
-        return any(name.startswith(unit + ".") for unit in units)
-    if not key.startswith("port:"):
-        return inside(key)
-    return any(inside(leaf) for leaf in cone_leaves(netlist, net))
-
-
 # ---------------------------------------------------------------------------
 # Cell functions
 # ---------------------------------------------------------------------------
@@ -480,13 +448,6 @@ class ConeCopy:
                 and is_buffer(netlist.master(netlist.drivers[net][1])):
             net = netlist.pins(netlist.drivers[net][1])["A"]
         return net
-
-    def old_reference(self, net):
-        """The layout's reference for a net of the frozen netlist."""
-        kind, name, pin = self.old.drivers[net]
-        if kind == "port":
-            return ("port", name)
-        return ("old", name, pin)
 
     def reference(self, net):
         """The layout's reference for a net of the patched netlist, copying
