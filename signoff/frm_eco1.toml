@@ -128,13 +128,13 @@ reason = "revision 1.1 adds five registers and replaces the logic of read data b
 # ECO targets
 # ---------------------------------------------------------------------------
 
-# No start cell moves. The change set holds 38 cells (5 registers and 33
-# gates copied from the patched netlist), and the timing ECO may add up to
-# two hold buffers for each new register.
+# No start cell moves. The patch adds 39 cells (5 registers, 33 gates
+# copied from the patched netlist and a port buffer for CONTROL bit 1), and
+# the timing ECO may add up to two hold buffers for each new register.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 48
+max    = 49
