@@ -295,10 +295,12 @@ The block-wide registers sit at the bottom of the map.
 =========  ===================  ====  ============================================================
 Offset     Name                 Type  Function
 =========  ===================  ====  ============================================================
-``0x000``  ``ID``               RO    ``0x46524D01``
+``0x000``  ``ID``               RO    ``0x46524D01`` (changed in revision 1.1)
 ``0x004``  ``CONFIG``           RO    bits 7:0 ``STAT_CHANNELS``
 ``0x008``  ``CONTROL``          WO    write 1 to bit 0 to clear every counter; reads 0
+                                      (bit 1 added in revision 1.1)
 ``0x00C``  ``STATUS``           RO    bit 0: the core is out of reset; other bits 0
+                                      (bit 1 added in revision 1.1)
 ``0x010``  ``CRC_ERRORS``       CNT   control words with a CRC error
 ``0x014``  ``PROTO_ERRORS``     CNT   lanes with a protocol error
 ``0x018``  ``RUNT_DROPS``       CNT   packets that opened and closed within one input cycle
@@ -320,7 +322,8 @@ Offset      Name          Type  Function
 ==========  ============  ====  ======================================================
 
 RO is read-only. CNT is a read-only counter that only ``CONTROL`` or a core
-reset clears. Every counter but ``COMMIT_LATENCY`` wraps to zero.
+reset clears. The table describes revision 1.0, and section 10 gives the
+changes of revision 1.1. Every counter but ``COMMIT_LATENCY`` wraps to zero.
 ``COMMIT_LATENCY`` keeps the largest value.
 
 7. Resets
@@ -439,3 +442,127 @@ With ``test_mode`` high, ``scan_clk`` drives both clock trees, the
 synchronized resets are held inactive, and ``scan_en`` high shifts the 16 scan
 chains from ``scan_in`` to ``scan_out``. Functional operation needs
 ``test_mode`` and ``scan_en`` low.
+
+10. Revision 1.1
+================
+
+Revision 1.1 adds a sticky overflow flag, ``OVERFLOW``, to ``STATUS``, so
+that firmware can see that the buffer has dropped a packet without reading a
+counter. Ports, pins and every rule of sections 1 to 9 keep their revision
+1.0 behaviour, apart from the registers in the following table.
+
+===========  ===========================  ===========================================
+Register     Revision 1.0                 Revision 1.1
+===========  ===========================  ===========================================
+``ID``       ``0x46524D01``               ``0x46524D02``
+``CONTROL``  bit 0: write 1 to clear      bit 0: write 1 to clear every counter,
+             every counter; reads 0       ``OVERFLOW`` unchanged; bit 1: write 1 to
+                                          clear ``OVERFLOW``; both bits may be written
+                                          together; reads 0
+``STATUS``   bit 0: the core is out of    bit 0 as in revision 1.0; bit 1:
+             reset; other bits 0          ``OVERFLOW``; bits 31:2 read 0
+===========  ===========================  ===========================================
+
+``STATUS`` still responds without wait states.
+
+10.1 Overflow flag
+------------------
+
+Every packet removed because the buffer was full (section 4) sets
+``OVERFLOW``, at the clock edge that adds one to ``OVERFLOW_DROPS``, so the
+flag follows that counter exactly. An errored packet that runs out of
+buffer, and a runt whose blocks in its first input cycle do not fit, are
+counted there as well and set the flag. Runts, errored packets and CRC
+errors that the counter does not count leave the flag as it is. The flag
+stays set until a ``CONTROL`` write with bit 1 set or a core reset clears
+it.
+
+A packet removed because the buffer was full is counted at ``clk_core`` edge
+``n + 6``, where ``n`` is the edge that loads its EOP word into the input
+register, as in section 4. This holds for a packet cut off in mid-packet and
+for one discarded whole.
+
+10.2 Timing
+-----------
+
+In this section times are rising ``clk_core`` edges, and every second one is
+a rising ``clk_fab`` edge, at which AHB-Lite address phases are sampled.
+
+- A ``STATUS`` read whose address phase is sampled at ``clk_fab`` edge ``A``
+  returns in bit 1 the flag as it stood after ``clk_core`` edge ``A - 2``,
+  which is the ``clk_fab`` edge before.
+- A drop counted at edge ``E`` sets the flag at ``E``. If ``F`` is the first
+  ``clk_fab`` edge at or after ``E``, the read sampled at ``F`` still returns
+  the old value, and the read sampled at ``F`` + 1 ``clk_fab`` cycle is the
+  first that returns 1.
+- A ``CONTROL`` write with bit 1 set whose address phase is sampled at
+  ``clk_fab`` edge ``W`` reaches the flag as a pulse of one ``clk_core``
+  cycle, the cycle that ends at edge ``W + 5``. The flag is 0 from that edge
+  unless a drop is counted at that edge or later. The reads sampled at
+  ``W`` + 1, 2 and 3 ``clk_fab`` cycles return the flag as before, and the
+  read sampled at ``W`` + 4 ``clk_fab`` cycles is the first that returns
+  the clear.
+
+The latencies that follow from these rules are given in the following table.
+A drop can be counted on a ``clk_fab`` edge or between two, and the two
+cases differ by one ``clk_core`` cycle. A write is always sampled on a
+``clk_fab`` edge, so the clear has one latency.
+
+==================================  ==============================  =========================
+From                                First STATUS read that shows    Latency
+                                    the change
+==================================  ==============================  =========================
+drop counted at a ``clk_fab`` edge  sampled at ``E + 2``            1 ``clk_fab`` cycle,
+``E``                                                               2 ``clk_core`` cycles
+drop counted between ``clk_fab``    sampled at ``E + 3``            1.5 ``clk_fab`` cycles,
+edges, at ``E``                                                     3 ``clk_core`` cycles
+EOP word loaded at ``n``, packet    sampled at ``n + 8`` or         8 or 9 ``clk_core``
+removed for overflow                ``n + 9``, whichever is a       cycles
+                                    ``clk_fab`` edge
+``CONTROL`` write sampled at ``W``  sampled at ``W + 8``            4 ``clk_fab`` cycles,
+                                                                    8 ``clk_core`` cycles
+==================================  ==============================  =========================
+
+10.3 Drops, clears and resets
+-----------------------------
+
+The flag's outcome in the cases where a drop, a clear and a reset meet is
+given in the following table. ``W`` is the edge that samples the address
+phase of a ``CONTROL`` write with bit 1 set, and edges count ``clk_core``
+cycles, so ``W + 8`` is ``W`` + 4 ``clk_fab`` cycles.
+
+==========================================  ==============================================
+Case                                        Outcome
+==========================================  ==============================================
+drop counted at ``W + 4`` or earlier        cleared; reads from ``W + 8`` return 0
+drop counted at ``W + 5``, in the cycle     set, because the drop wins; every read returns 1
+of the clear pulse
+drop counted at ``W + 6``                   set; the flag is 0 only between edges ``W + 5``
+                                            and ``W + 6``, and no read returns 0
+drop counted at ``W + 7``                   set; the read sampled at ``W + 8`` returns 0,
+                                            and reads from ``W + 10`` return 1
+``CONTROL`` bit 0 alone                     every counter cleared, ``OVERFLOW`` unchanged
+``CONTROL`` bits 0 and 1 together           every counter and ``OVERFLOW`` cleared, each
+                                            with its own timing
+``CONTROL`` write sampled while the         no effect on ``OVERFLOW`` or on any counter,
+register port sees a core reset             the write in the last such cycle included; the
+(section 7.1)                               response is OKAY
+core reset                                  ``OVERFLOW`` is cleared at the edge at which
+                                            the reset takes effect, two ``clk_core``
+                                            edges after the first one that sees
+                                            ``rst_core_n`` low, and bit 1 reads 0 in every
+                                            read sampled after that edge
+fab reset alone                             ``OVERFLOW`` unchanged; a drop counted while
+                                            the reset lasts sets it, and the first read
+                                            after the reset returns it
+==========================================  ==============================================
+
+While the core reset lasts, and after it until a new drop is counted,
+``STATUS`` bit 1 reads 0. In particular it reads 0 while bit 0 reads 0, in
+the first ``clk_fab`` cycle after the register port's reset ends, and when
+bit 0 reads 1 again. Packets lost to the reset do not set the flag. A read
+sampled at the edge at which the reset takes effect, or earlier, still
+returns the flag as section 10.2 gives. During a fab reset no transfer is
+accepted (section 7.2), and a read in the first ``clk_fab`` cycle after it
+returns the flag with no wait states.
+

@@ -942,3 +942,126 @@ Commit  Change                                  Reason
 ======  ======================================  ================================
 (none)
 ======  ======================================  ================================
+
+14. Revision 1.1
+================
+
+Revision 1.1 adds a sticky overflow flag, so that firmware can see that the
+buffer has dropped a packet without reading a counter, whose reads take wait
+states. It is a functional ECO on the routed database of release 1.0. The
+frozen RTL and testbench stay as they are, and the change is a patch that
+make applies to a copy. Ports, pins, the outline and every register not
+named below keep their revision 1.0 behaviour. The following table gives
+what changes at the register port. The interface specification, section
+10, gives the exact timing.
+
+===========  ==================================  ==========================================
+Register     Revision 1.0                        Revision 1.1
+===========  ==================================  ==========================================
+``ID``       ``0x46524D01``                      ``0x46524D02``
+``CONTROL``  bit 0 clears every counter          bit 0 as before, leaving the flag alone;
+                                                 bit 1 clears the flag; both may be set
+``STATUS``   bit 0: the core is up               bit 1: ``OVERFLOW``, the flag
+===========  ==================================  ==========================================
+
+14.1 Flag
+---------
+
+The flag is one ``clk_core`` flop in ``frm_stats`` beside the overflow
+counter, on the ungated clock, so that a drop, a clear and the core reset
+each reach it whatever the counter gates do. It is set by the same event
+register output that adds one to ``OVERFLOW_DROPS``, and cleared by a pulse
+of one ``clk_core`` cycle. A drop and a clear in the same cycle leave it
+set, so that no drop goes unseen. The core reset clears it.
+
+The packer reports a drop for overflow when the group with the packet's end
+reaches it, whether the packet was cut off in mid-packet or discarded whole.
+The following table gives the path from the EOP word to the flag, counted
+from the edge ``n`` that loads the EOP word into the input register.
+
+========  ==========================================================
+Edge      Step
+========  ==========================================================
+``n+1``   decode
+``n+3``   compaction, CRC check beside it
+``n+4``   packer decision, drop register (with the broadcast to the
+          slices)
+``n+5``   event register of the statistics
+``n+6``   ``OVERFLOW_DROPS`` counts the drop, and the flag is set
+========  ==========================================================
+
+14.2 Clear
+----------
+
+The flag clear travels with the counter clear from ``frm_ahb`` over the
+existing transfer scheme. The following table gives its path from the edge
+``W`` that samples the address phase of the ``CONTROL`` write.
+
+========  ==========================================================
+Edge      Step
+========  ==========================================================
+``W``     write decoded
+``W+2``   clear bit registered in ``clk_fab``, with the write data
+``W+3``   transfer register in ``clk_core``, loaded in the phase of
+          ``frm_phase``
+``W+4``   pulse register, high in the first cycle of the transfer
+          register only
+``W+5``   flag cleared, unless a drop is counted at this edge
+========  ==========================================================
+
+The transfer register holds the clear for two ``clk_core`` cycles. The
+pulse register takes it in the first only, as the counter clear does, so a
+drop counted one cycle after the clear is kept.
+
+14.3 STATUS read
+----------------
+
+The ``STATUS`` read takes the flag into ``clk_fab`` through a copy of the
+existing transfer scheme: a ``clk_core`` register without reset, named with
+``xfer_core_`` and loaded only on the mid-period edge that ``frm_phase``
+selects. The multicycle hold query finds it with the other crossing
+registers. The read register in ``frm_ahb`` samples the copy at the address
+phase, so a read sampled at ``clk_fab`` edge ``A`` returns the flag as it
+stood after edge ``A - 2``. ``STATUS`` keeps no wait states.
+
+The phase stops during a core reset, so the copy keeps its last value then.
+``frm_ahb`` therefore masks bit 1 with bit 0, which is low while the core is
+in reset as seen by either domain and until the core is up. The first
+phased edge after the reset loads the copy and raises the core-up bit
+together, so a stale copy is never shown.
+
+14.4 Verification
+-----------------
+
+The patched testbench is written from the interface specification, section
+10. Its overflow run places drops for overflow at exact edges: a packet of
+125 blocks on a channel with no other traffic finds a buffer kept full with
+``fab_ready`` low, so it is removed, and its EOP word is loaded at a known
+edge. ``STATUS`` is read in every ``clk_fab`` cycle around each drop and
+clear, and every read is compared with the timing rules. The run covers a
+drop counted on a ``clk_fab`` edge and between two, a clear, drops counted
+4, 5, 6 and 7 cycles after a clear's address phase, a fab reset alone with
+the flag set and a drop during one, a counter clear alone and both bits
+together. The core reset run reads ``STATUS`` in every ``clk_fab`` cycle
+across a core reset alone with the flag set, released on a ``clk_fab`` edge
+and between two, and writes ``CONTROL`` in every cycle of a core reset while
+blocks that count as protocol errors arrive in the first input cycle after
+it. Every run reads the new ``ID``, and the runs without overflow check that
+the flag stays clear after runts, errored packets and CRC errors. The
+xcheck run reads ``STATUS`` through the core coming up in the four-state
+simulator.
+
+The patched reference model gives the flag's value for every read from a
+list of drops, writes and resets, with the rules of the interface
+specification. Its self-test holds one case for each rule, and a case file
+in ``tests/cases`` holds the sequences of the testbench's overflow run. A
+case with two wrong reads must be rejected.
+
+Each line of the logic that the patch adds has an edit in
+``tests/cases/eco_mutants``, which the testbench must catch in the
+simulator (``make eco-flag-mutants``). Of the 15 edits, 14 fail a run. The
+one left is the copy loaded in every ``clk_core`` cycle, which returns the
+same value at every read, so no port shows it. It only takes away the hold
+margin that the multicycle hold assumes, and the RTL assertion on the
+crossing registers checks ``core_phase``, not this register's enable.
+
