@@ -202,3 +202,86 @@ Every covering test above passed in sign-off run ``rel1``: the twelve
 testbench runs on the RTL and on the final netlist, and the hold report by
 class at SS, TT and FF in both modes. The buffer and sequence models ran
 to completion in ``make model`` in the same run. No finding is open.
+
+5. Review of revision 1.1
+=========================
+
+The overflow flag of revision 1.1 changes the architecture, so its plan was
+reviewed in the same way, by working concrete cases through it. Each
+finding below was shown with a failing case, and the plan was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The flag is tied to the nearest clk_core leaf, which lies under the
+       clock gate of channel 3's counters. A channel-5 packet is dropped for
+       overflow while channel 3 is idle, so the flag gets no edge. On the
+       right gate, a core reset with set and clear both low leaves the gate
+       shut, and the flag keeps its 1 through the reset.
+     - high
+     - Each new flop takes the clock net that the patched netlist gives it,
+       found by query on the leaf's driver. A gate in front of the flag also
+       opens for the core reset. The ECO copies the fan-in cones of every
+       changed endpoint, clock-gate enables and output ports included.
+     - ``overflow`` (drops placed on channels 5 and 9 with no other traffic,
+       with ``STATUS`` read in every cycle); ``core_reset`` (core reset alone
+       with the flag set); the ECO's sign-off run (equivalence of the ECO
+       netlist with the patched RTL, and the testbench on its netlists)
+   * - E2
+     - The clear's transfer register holds its 1 for a whole clk_fab period.
+       A drop in the first clk_core cycle wins, and the clear in the second
+       cycle wipes it.
+     - medium
+     - The flag's clear is a pulse of one clk_core cycle, as the counter
+       clear is, and the interface specification counts that cycle in the
+       clear's latency.
+     - ``overflow`` (drops counted 4, 5, 6 and 7 clk_core cycles after a
+       clear's address phase); the edits ``clear_two_cycles``,
+       ``clear_late`` and ``clear_wins`` of ``make eco-flag-mutants``
+   * - E3
+     - The flag and its clk_fab copy hold 1, and a core reset stops the
+       phase, so the phased copy never reloads and ``STATUS`` reads 1
+       through the reset and after it until the phase runs again. A reset
+       on that register would change it on the clk_fab-aligned edge that the
+       multicycle hold no longer checks.
+     - medium
+     - The copy has no reset and loads only in its phase. ``frm_ahb`` forces
+       ``STATUS`` bit 1 to 0 while its clk_fab copy of the core reset is seen
+       and until the core is up.
+     - ``core_reset`` (``STATUS`` in every clk_fab cycle across a core reset
+       alone, released on and between clk_fab edges, and in the first cycle
+       after it); ``xcheck`` in the four-state simulator; the edits
+       ``status_unmasked`` and ``reset_lost``
+   * - E4
+     - The plan's first split put about 3 chains on clk_fab, and the nearest
+       chain could reach 1,001 flops. The chains of release 1.0 are at most
+       886 long, so this does not fail on the released layout.
+     - low
+     - A new flop joins the shortest chain of its tree. The chain check and
+       the shift simulation run on the ECO layout.
+     - chain lengths and the scan shift simulation of the ECO layout
+   * - E5
+     - With a read mux between a register and ``ahb_hrdata``, a change set of
+       register cones alone keeps the old ID in the ECO netlist.
+     - low
+     - The change set is the fan-in of every changed endpoint, output ports
+       included, as for E1.
+     - the ECO's sign-off run (equivalence of the ECO netlist with the
+       patched RTL); the ``ID`` read of every testbench run (edit
+       ``id_old``)
+
+The review found the following sound: setup and hold on the new phased
+crossing, the hold-buffer area, a fab reset alone, a ``CONTROL`` write
+during a core reset, both ``CONTROL`` bits written together, the exact
+latencies fixed by ``frm_phase``, and shift mode with the resets held
+inactive. The testbench also covers the fab reset alone, the ``CONTROL``
+write during a core reset and both bits together, as section 14.4 of the
+specification lists.
+
