@@ -285,3 +285,13 @@ inactive. The testbench also covers the fab reset alone, the ``CONTROL``
 write during a core reset and both bits together, as section 14.4 of the
 specification lists.
 
+
+The mutant draw of the ECO's function sign-off run on the patched copy
+catches 25 of 30. The five survivors are mutants 3, 9, 12, 24 and 27 of
+section 3, in the same places and for the same reasons, and none lies in
+the logic that revision 1.1 adds. The control draw catches 18 of 20, and its
+survivors are 99 and 103 of section 3. Each line that the revision adds has
+its own edit, which the testbench must catch (``make eco-flag-mutants``).
+Of the 15 edits, 14 are caught. The phased copy loaded in every
+``clk_core`` cycle is not, because it returns the same value at every read,
+and only its hold margin differs.
