@@ -49,7 +49,12 @@ CI_STEPS = model-test \
            check-floorplan \
            check-floorplan-bad \
            place-checks-bad \
-           signoff-early
+           signoff-early \
+           eco-model-test \
+           eco-function \
+           eco-reset-xcheck \
+           eco-reset-xcheck-bad \
+           eco-flag-mutants
 
 .PHONY: test
 test:
