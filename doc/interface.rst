@@ -469,10 +469,11 @@ Register     Revision 1.0                 Revision 1.1
 ------------------
 
 Every packet removed because the buffer was full (section 4) sets
-``OVERFLOW``, at the clock edge that adds one to ``OVERFLOW_DROPS``. This
-includes a runt or errored packet that finds the buffer full, since such a
-packet is counted in ``OVERFLOW_DROPS`` too. Runts, errored packets and CRC
-errors that do not find the buffer full leave the flag as it is. The flag
+``OVERFLOW``, at the clock edge that adds one to ``OVERFLOW_DROPS``, so the
+flag follows that counter exactly. An errored packet that runs out of
+buffer, and a runt whose blocks in its first input cycle do not fit, are
+counted there as well and set the flag. Runts, errored packets and CRC
+errors that the counter does not count leave the flag as it is. The flag
 stays set until a ``CONTROL`` write with bit 1 set or a core reset clears
 it.
 
@@ -564,3 +565,4 @@ sampled at the edge at which the reset takes effect, or earlier, still
 returns the flag as section 10.2 gives. During a fab reset no transfer is
 accepted (section 7.2), and a read in the first ``clk_fab`` cycle after it
 returns the flag with no wait states.
+

@@ -1064,3 +1064,4 @@ one left is the copy loaded in every ``clk_core`` cycle, which returns the
 same value at every read, so no port shows it. It only takes away the hold
 margin that the multicycle hold assumes, and the RTL assertion on the
 crossing registers checks ``core_phase``, not this register's enable.
+
