@@ -227,3 +227,23 @@ eco-flag-mutants: $(ECO_SRC)/design.json
 	    else echo "FAIL $$name survived every run"; missed=1; fi; \
 	done; \
 	[ "$$missed" = 0 ]
+
+# ---------------------------------------------------------------------------
+# Layout digests
+# ---------------------------------------------------------------------------
+
+# The GDS writer stamps every structure with the time of writing, so the
+# digests of the 1.0 layout before and after an ECO are compared with those
+# dates zeroed. The bad case changes one coordinate bit in a copy, whose
+# digest must then differ.
+.PHONY: gds-digest gds-digest-bad
+gds-digest:
+	$(PYTHON) $(FRM_ROOT)/scripts/gds_digest.py $(RESULTS)/6_final.gds $(wildcard $(ECO_BUILD_DIR)/results/asap7/frm/base/6_final.gds)
+
+gds-digest-bad:
+	$(PYTHON) $(FRM_ROOT)/tests/cases/gds_digest_bad/flip.py $(RESULTS)/6_final.gds $(BUILD_DIR)/gds_digest_bad.gds
+	@good=$$($(PYTHON) $(FRM_ROOT)/scripts/gds_digest.py $(RESULTS)/6_final.gds | cut -d ' ' -f 1); \
+	bad=$$($(PYTHON) $(FRM_ROOT)/scripts/gds_digest.py $(BUILD_DIR)/gds_digest_bad.gds | cut -d ' ' -f 1); \
+	rm -f $(BUILD_DIR)/gds_digest_bad.gds; \
+	[ "$$good" != "$$bad" ] || { echo "missed: the changed copy has the same digest"; exit 1; }; \
+	echo "changed copy gives another digest, as expected"
