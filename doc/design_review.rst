@@ -232,8 +232,9 @@ finding below was shown with a failing case, and the plan was changed.
        changed endpoint, clock-gate enables and output ports included.
      - ``overflow`` (drops placed on channels 5 and 9 with no other traffic,
        with ``STATUS`` read in every cycle); ``core_reset`` (core reset alone
-       with the flag set); the ECO's sign-off run (equivalence of the ECO
-       netlist with the patched RTL, and the testbench on its netlists)
+       with the flag set); sign-off run ``rel11`` of the ECO (equivalence of
+       the ECO netlist with the patched netlist, and the testbench on its
+       netlists)
    * - E2
      - The clear's transfer register holds its 1 for a whole clk_fab period.
        A drop in the first clk_core cycle wins, and the clear in the second
@@ -266,15 +267,16 @@ finding below was shown with a failing case, and the plan was changed.
      - low
      - A new flop joins the shortest chain of its tree. The chain check and
        the shift simulation run on the ECO layout.
-     - chain lengths and the scan shift simulation of the ECO layout
+     - chain lengths (longest 887 on ``clk_core``, 846 on ``clk_fab``) and
+       the scan shift simulation of the ECO layout, run ``rel11``
    * - E5
      - With a read mux between a register and ``ahb_hrdata``, a change set of
        register cones alone keeps the old ID in the ECO netlist.
      - low
      - The change set is the fan-in of every changed endpoint, output ports
        included, as for E1.
-     - the ECO's sign-off run (equivalence of the ECO netlist with the
-       patched RTL); the ``ID`` read of every testbench run (edit
+     - sign-off run ``rel11`` of the ECO (equivalence of the ECO netlist
+       with the patched netlist); the ``ID`` read of every testbench run (edit
        ``id_old``)
 
 The review found the following sound: setup and hold on the new phased
@@ -285,7 +287,6 @@ inactive. The testbench also covers the fab reset alone, the ``CONTROL``
 write during a core reset and both bits together, as section 14.4 of the
 specification lists.
 
-
 The mutant draw of the ECO's function sign-off run on the patched copy
 catches 25 of 30. The five survivors are mutants 3, 9, 12, 24 and 27 of
 section 3, in the same places and for the same reasons, and none lies in
@@ -294,4 +295,6 @@ survivors are 99 and 103 of section 3. Each line that the revision adds has
 its own edit, which the testbench must catch (``make eco-flag-mutants``).
 Of the 15 edits, 14 are caught. The phased copy loaded in every
 ``clk_core`` cycle is not, because it returns the same value at every read,
-and only its hold margin differs.
+and only its hold margin differs. The RTL assertion on the crossing
+enables checks ``core_phase`` and not this register's own enable, so it
+does not catch that edit either, and the edit stands as a listed miss.

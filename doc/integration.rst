@@ -236,3 +236,36 @@ View                    Use                   Corner or mode     Limits
 ``frm_top_pins.txt``    pin placement at      any                signal pins only, west to east
                         chip level                               with direction, layer and place
 ======================  ====================  =================  ==================================
+
+10. Revision 1.1
+================
+
+Revision 1.1 adds the overflow flag of the interface specification,
+revision 1.1, as a functional ECO on the routed database of release 1.0.
+For the chip it is a drop-in replacement of the 1.0 block. Ports, pins, pin
+order, outline, supply pins, keep-outs and the place of every 1.0 cell are
+unchanged, and the port budgets of section 6 hold as they are. Firmware
+sees the new ID ``0x46524D02``, STATUS bit 1 and CONTROL bit 1.
+
+``make views`` writes the views of section 9 for revision 1.1 as well,
+from the ECO's database, into ``build/frm_eco1/views``, with the same names
+and limits. The chip must take the 1.1 Liberty, netlist and parasitics
+together, since the ECO changed the logic of AHB-Lite read data bits 0 and
+1 and added five registers. The figures that moved from release 1.0 in the
+release run ``rel11`` are listed below.
+
+==============================  =============  =============
+Figure                          Release 1.0    Revision 1.1
+==============================  =============  =============
+``clk_fab`` insertion, SS       239.7 ps       247.0 ps
+``clk_fab`` skew, SS            16.7 ps        23.5 ps
+Port skew, ``clk_fab``, SS      12.0 ps        16.0 ps
+Longest chain, ``clk_core``     886            887
+Longest chain, ``clk_fab``      845            846
+Placed cells                    64,450         64,487
+==============================  =============  =============
+
+The latest ``clk_fab`` sink is now the clear request register of CONTROL
+bit 1 (``u_ahb.stat_flag_clear_fab``), a port register of ``ahb_hwdata[1]``.
+Chains 5 to 8 hold 887 flops and chain 14 holds 846, one more each than in
+release 1.0. Chain 9 still shifts in one cycle fewer than it holds flops.

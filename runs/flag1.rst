@@ -67,8 +67,9 @@ Register                                   Clock leaf  To driver    Chain     Fl
 
 The clk_fab flop of the patch sits by the logic of CONTROL bit 1, which
 has no clk_fab leaf nearby, so it takes a leaf 47.7 um away and is the
-latest clk_fab sink. clk_fab skew at SS rose from 16.7 to 21.6 ps, within
-the 80 ps limit.
+latest clk_fab sink. clk_fab skew at SS rose from 16.7 to 23.5 ps, within
+the 80 ps limit (release run ``rel11``; 21.6 ps on the first patch below,
+whose flop took a leaf 44.7 um away).
 
 The first sign-off of the patch failed ``electrical/port_buffers``. The
 copied logic took ``ahb_haddr[2]``, ``ahb_haddr[3]``, ``ahb_hwrite`` and
@@ -164,13 +165,14 @@ shift TT     +894        +894        +19.9       +19.1
 shift FF     +926        +926        +9.6        +9.6
 ===========  ==========  ==========  ==========  ==========
 
-Every own check on the ECO's layout passed: the four-state reset
-simulation of the patched RTL, the scan shift simulation of all 16 chains
-(longest 887), clock insertion, skew and balance (clk_core 50.2 ps and
-clk_fab 21.6 ps of skew at SS, the crossing registers 1.8 ps apart), the
-hold report (3.43% of cell area, crossing class empty), the cell targets
-and the floorplan check. The clock check counts 1,295 clk_core crossing
-registers against 1,293 in 1.0. The new transfer registers ``u_stats.xfer_core_overflow``
+The own checks ran on the first patch, before the port buffer fix: the
+scan shift simulation of all 16 chains (longest 887), clock insertion, skew
+and balance (clk_core 50.2 ps and clk_fab 21.6 ps of skew at SS), the hold
+report (3.43% of cell area, crossing class empty), the cell targets and
+the floorplan check passed, and the four-state reset simulation failed
+only because the testbench patch did not exist yet. All of them passed on
+the final layout in run ``rel11``. The clock check counts 1,295 clk_core
+crossing registers against 1,293 in 1.0. The new transfer registers ``u_stats.xfer_core_overflow``
 and ``u_stats.xfer_fab_flag_clear`` are among the registers that the
 constraints' multicycle hold query finds.
 
