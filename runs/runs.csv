@@ -25,3 +25,4 @@ full7,95093f7,signoff,8,64034,13938,10083,55.3,25.8,0,9.4,3,0,clean checkout: op
 full8,f6f3d11,signoff,8,64450,13938,10025,55.2,22.1,0,9.6,0,0,make signoff: open on mutants alone (25 of 30); every own check passes
 rel1,d949792,release,8,64450,13938,10025,55.2,22.1,0,9.6,0,0,clean checkout: make signoff open on mutants alone (25 of 30); every own check passes; make model passes; signoff --release fails on mutants
 flag1,925d68d,signoff,8,64487,13943,10029,55.6,23.0,0,9.6,,0,revision 1.1 ECO on the rel1 layout: 42 cells added and 5 removed with none moved; sign-off fails mutants (25 of 30) and the unrecorded record alone
+rel11,3de7edb,release,8,64487,13943,10029,55.6,23.0,0,9.6,,0,clean checkout: make signoff open on mutants alone for 1.0 (25 of 30) and for the ECO (25 of 30); every own check passes on both; views and models pass; signoff --release on the ECO fails on mutants alone

@@ -16,3 +16,20 @@ frm,setup_slack_ns,0.022064
 frm,synth_cells,51090
 frm,timed_endpoints,60758
 frm,wire_length_um,742673
+frm_eco1,bench_eop_commit_cycles_max,7
+frm_eco1,bench_fab_segments_per_cycle,16
+frm_eco1,bench_rx_blocks_per_cycle,8
+frm_eco1,cell_area_um2,10029.2
+frm_eco1,core_area_um2,39819.5
+frm_eco1,die_area_um2,42200.9
+frm_eco1,excepted_endpoints,5099
+frm_eco1,exceptions,14
+frm_eco1,hold_slack_ns,0.009598
+frm_eco1,max_delays_ns,3
+frm_eco1,multicycles,1
+frm_eco1,period_ns,1
+frm_eco1,power_mw,97.5371
+frm_eco1,setup_slack_ns,0.023039
+frm_eco1,synth_cells,51353
+frm_eco1,timed_endpoints,60778
+frm_eco1,wire_length_um,744283
