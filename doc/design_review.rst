@@ -293,8 +293,16 @@ section 3, in the same places and for the same reasons, and none lies in
 the logic that revision 1.1 adds. The control draw catches 18 of 20, and its
 survivors are 99 and 103 of section 3. Each line that the revision adds has
 its own edit, which the testbench must catch (``make eco-flag-mutants``).
-Of the 15 edits, 14 are caught. The phased copy loaded in every
-``clk_core`` cycle is not, because it returns the same value at every read,
-and only its hold margin differs. The RTL assertion on the crossing
-enables checks ``core_phase`` and not this register's own enable, so it
-does not catch that edit either, and the edit stands as a listed miss.
+In run ``rel11`` 14 of the 15 edits were caught. The phased copy loaded in
+every ``clk_core`` cycle was not, because it returns the same value at
+every read, and only its hold margin differs. The RTL assertion on the
+crossing enables checks ``core_phase`` and not this register's own enable,
+so it did not catch that edit either, and the edit stood as a listed miss.
+The testbench has since gained a checker of the load enables, bound into
+``frm_stats`` for the RTL runs of revision 1.1 (``tb/frm_tb_enables.sv``,
+specification section 14.4). It fails a run where the flag's clk_fab copy
+or the clear's transfer register changes after a ``clk_core`` edge at which
+``core_phase`` was low. A 16th edit loads the clear's transfer register in
+every cycle out of reset. Run ``enables1`` catches all 16 edits: both
+every-cycle edits through that checker, and the clear's edit passes all 12
+runs without it. The ECO's layout and its sign-off draw do not change.

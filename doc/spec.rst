@@ -1059,9 +1059,15 @@ case with two wrong reads must be rejected.
 
 Each line of the logic that the patch adds has an edit in
 ``tests/cases/eco_mutants``, which the testbench must catch in the
-simulator (``make eco-flag-mutants``). Of the 15 edits, 14 fail a run. The
-one left is the copy loaded in every ``clk_core`` cycle, which returns the
-same value at every read, so no port shows it. It only takes away the hold
-margin that the multicycle hold assumes, and the RTL assertion on the
-crossing registers checks ``core_phase``, not this register's enable.
+simulator (``make eco-flag-mutants``). A copy loaded in every ``clk_core``
+cycle returns the same value at every read, so no port shows it: it only
+takes away the hold margin that the multicycle hold assumes, and the RTL
+assertion on the crossing registers checks ``core_phase``, not each
+register's enable. A checker of the testbench, bound into ``frm_stats`` for
+the RTL runs of revision 1.1 (``tb/frm_tb_enables.sv``), therefore fails a
+run where the flag's clk_fab copy or the clear's transfer register changes
+after a ``clk_core`` edge at which ``core_phase`` was low, the clear's
+register out of reset. The netlist runs leave it out, since a flat netlist
+has no ``frm_stats``. All 16 edits fail a run, the two copies loaded in
+every cycle through that checker alone.
 

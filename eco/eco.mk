@@ -167,11 +167,12 @@ eco-model-test: $(ECO_SRC)/design.json
 
 # Shell commands that copy the patched RTL into a folder, with sed options
 # that edit it, and list it for the simulator with the cell and SRAM
-# models and the patched testbench: folder and options
+# models, the patched testbench and the checker of the transfer registers'
+# load enables, which binds into the RTL: folder and options
 eco_copy = rm -rf $(1) && mkdir -p $(1)/rtl && \
     for file in $$(grep -v "^//" $(ECO_SRC)/rtl/files.f); do sed -e "" $(2) $$file > $(1)/rtl/$$(basename $$file) || exit 1; done && \
     { grep -v "^-f" $(ECO_SRC)/rtl/sim_files.f; for file in $$(grep -v "^//" $(ECO_SRC)/rtl/files.f); do echo $(1)/rtl/$$(basename $$file); done; \
-      cat $(ECO_SRC)/tb/frm_tb.f; } > $(1)/files.f
+      cat $(ECO_SRC)/tb/frm_tb.f; echo $(ECO_SRC)/tb/frm_tb_enables.sv; } > $(1)/files.f
 
 # Shell commands that run the testbench in a folder made by eco_copy until
 # a run fails, and leave that run's name in $caught. A run that hangs past
