@@ -73,7 +73,7 @@ test:
 OWN_CHECKS = reset-xcheck reset-xcheck-bad scan-sim scan-sim-bad \
              clock-measure clock-measure-bad hold-report hold-report-bad \
              cell-targets cell-targets-bad check-floorplan \
-             slice-proof slice-proof-bad eco-bad layout-views
+             slice-proof slice-proof-bad eco-bad layout-views view-corners-bad
 
 .PHONY: signoff signoff-run signoff-own
 signoff: final

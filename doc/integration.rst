@@ -237,6 +237,17 @@ View                    Use                   Corner or mode     Limits
                         chip level                               with direction, layer and place
 ======================  ====================  =================  ==================================
 
+A timing view written with several corners loaded takes the slow corner's
+clock-to-output delays into the fast view, which hides hold misses at the
+chip level. Each view is therefore written in a session of its own, and
+``make views`` then checks that every delay table of the three views is
+faster at FF than at TT and at TT than at SS (``scripts/view_corners.py``).
+Its bad case, the SS view given as the FF view, must fail
+(``make view-corners-bad``, run by ``make signoff``). In run ``rebuild1``
+the check passed on both releases: 2,574 delay tables each, 2,566 of them
+clock to output and 8 clock insertion, with at most 0.69 times the SS
+delay at FF.
+
 10. Revision 1.1
 ================
 
