@@ -27,3 +27,4 @@ rel1,d949792,release,8,64450,13938,10025,55.2,22.1,0,9.6,0,0,clean checkout: mak
 flag1,925d68d,signoff,8,64487,13943,10029,55.6,23.0,0,9.6,,0,revision 1.1 ECO on the rel1 layout: 42 cells added and 5 removed with none moved; sign-off fails mutants (25 of 30) and the unrecorded record alone
 rel11,3de7edb,release,8,64487,13943,10029,55.6,23.0,0,9.6,,0,clean checkout: make signoff open on mutants alone for 1.0 (25 of 30) and for the ECO (25 of 30); every own check passes on both; views and models pass; signoff --release on the ECO fails on mutants alone
 enables1,98f6f23,function checks,8,,,,,,,,,,revision 1.1 edits of the new logic with the load-enable checker: the copy without an edit passes all 12 runs and all 16 edits are caught
+rebuild1,110abf5,release,8,64487,13943,10029,55.6,23.0,0,9.6,,0,clean checkout on a new machine: both layouts and every sign-off figure as in rel11; open on mutants alone; make model needed the Murphi verifier installed
