@@ -244,25 +244,53 @@ reset-xcheck-bad:
 SLICE_PROOF_DIR  = $(BUILD_DIR)/verify/slice_proof
 SLICE_CASES      = $(VERIFY_CASES)/slice_proof
 
-# Edit, slice index and folder. The engine's verdict stays beside its log.
+# Edit, slice index, folder and lemma file if any. The engine's verdict
+# stays beside its log.
 define slice_proof
 	@mkdir -p $(3)
 	rm -rf $(3)/proof $(3)/proof.log $(3)/proof.status
-	$(PYTHON) $(FRM_ROOT)/scripts/slice_proof.py --root $(FRM_ROOT) --edit $(1) --slice $(2) --out $(3)
-	cd $(3) && timeout 1800 sby -f proof.sby > proof.log 2>&1; echo $$? > $(3)/proof.status; tail -3 $(3)/proof.log
+	$(PYTHON) $(FRM_ROOT)/scripts/slice_proof.py --root $(FRM_ROOT) --edit $(1) --slice $(2) --out $(3) $(if $(4),--lemmas $(4))
+	cd $(3) && timeout $(SLICE_PROOF_SECONDS) sby -f proof.sby > proof.log 2>&1; echo $$? > $(3)/proof.status; tail -3 $(3)/proof.log
 endef
 
-# Slice 7 with the open flag of segment 15 held set must match the
-# original slice at every output.
-.PHONY: slice-proof slice-proof-bad
+define slice_proof_passed
+	@[ "$$(cat $(1)/proof.status)" = 0 ] && grep -q "DONE (PASS" $(1)/proof.log || { echo "no proof: $(1)"; exit 1; }
+endef
+
+define slice_proof_failed
+	@grep -q "DONE (FAIL" $(1)/proof.log || { echo "missed: no counterexample in $(1)"; exit 1; }
+	@grep -q "failed assertion" $(1)/proof.log || { echo "missed: no failed assertion in $(1)"; exit 1; }
+endef
+
+SLICE_PROOF_SECONDS ?= 3600
+
+# Each edited slice must match the original slice at every output: slice 7
+# with the open flag of segment 15 held set, slice 7 with the next packet's
+# tag on an ending segment 15, and slice 5 with bit 0 of the tag of segment
+# 11 held set. The tag edits need the packer lemmas. The three proofs run
+# side by side, one engine thread each.
+.PHONY: slice-proof slice-proof-bad slice-proof-open slice-proof-end slice-proof-odd
 slice-proof:
+	$(MAKE) --no-print-directory -j 3 slice-proof-open slice-proof-end slice-proof-odd
+
+slice-proof-open:
 	$(call slice_proof,$(SLICE_CASES)/open_flag.sed,7,$(SLICE_PROOF_DIR)/open_flag)
-	@[ "$$(cat $(SLICE_PROOF_DIR)/open_flag/proof.status)" = 0 ] && grep -q "DONE (PASS" $(SLICE_PROOF_DIR)/open_flag/proof.log
+	$(call slice_proof_passed,$(SLICE_PROOF_DIR)/open_flag)
+
+slice-proof-end:
+	$(call slice_proof,$(SLICE_CASES)/end_tag.sed,7,$(SLICE_PROOF_DIR)/end_tag,$(SLICE_CASES)/end_tag.svh)
+	$(call slice_proof_passed,$(SLICE_PROOF_DIR)/end_tag)
+
+slice-proof-odd:
+	$(call slice_proof,$(SLICE_CASES)/odd_tag.sed,5,$(SLICE_PROOF_DIR)/odd_tag,$(SLICE_CASES)/odd_tag.svh)
+	$(call slice_proof_passed,$(SLICE_PROOF_DIR)/odd_tag)
 
 # Both segments of slice 7 take the wrong tag in the copy, which moves a
-# commit, and the engine must give a counterexample.
+# commit, and the engine must give a counterexample with and without the
+# lemmas.
 slice-proof-bad:
 	$(call slice_proof,$(SLICE_CASES)/tag_both.sed,7,$(SLICE_PROOF_DIR)/tag_both)
-	@grep -q "DONE (FAIL" $(SLICE_PROOF_DIR)/tag_both/proof.log || { echo "missed: no counterexample"; exit 1; }
-	@grep -q "failed assertion" $(SLICE_PROOF_DIR)/tag_both/proof.log || { echo "missed: no failed assertion"; exit 1; }
-	@echo "bad slice proof case failed as expected"
+	$(call slice_proof_failed,$(SLICE_PROOF_DIR)/tag_both)
+	$(call slice_proof,$(SLICE_CASES)/tag_both.sed,7,$(SLICE_PROOF_DIR)/tag_both_lemmas,$(SLICE_CASES)/end_tag.svh)
+	$(call slice_proof_failed,$(SLICE_PROOF_DIR)/tag_both_lemmas)
+	@echo "bad slice proof cases failed as expected"

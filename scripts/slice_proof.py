@@ -41,27 +41,43 @@ def probed_slice(text, module):
                         "    output logic                       probe_ce,\n"
                         "    output logic                       probe_we,\n"
                         "    output logic [WORD_BITS-1:0]       probe_addr,\n"
-                        "    output logic [127:0]               probe_wdata\n);", "slice ports")
+                        "    output logic [127:0]               probe_wdata,\n"
+                        "    output logic [1:0]                 probe_valid,\n"
+                        "    output logic [1:0]                 probe_written,\n"
+                        "    output logic [1:0]                 probe_open,\n"
+                        "    output logic [1:0][TAG_BITS-1:0]   probe_tag\n);", "slice ports")
     return replace_once(text, "\nendmodule",
                         "\n    assign probe_ce = sram_ce;\n"
                         "    assign probe_we = sram_we;\n"
                         "    assign probe_addr = sram_addr;\n"
-                        "    assign probe_wdata = sram_wdata;\n\nendmodule", "slice end")
+                        "    assign probe_wdata = sram_wdata;\n"
+                        "    assign probe_valid = fill_valid;\n"
+                        "    assign probe_written = fill_written;\n"
+                        "    assign probe_open = fill_open;\n"
+                        "    assign probe_tag = fill_tag;\n\nendmodule", "slice end")
 
 
-def shadow_packer(text, index):
+def shadow_packer(text, index, lemmas):
     text = without_concurrent_checks(text)
     text = replace_once(text, SLICE_BUSY, SLICE_BUSY +
                         "    logic [SLICES-1:0]             probe_ce;\n"
                         "    logic [SLICES-1:0]             probe_we;\n"
                         "    logic [SLICES-1:0][WORD_BITS-1:0] probe_addr;\n"
-                        "    logic [SLICES-1:0][127:0]      probe_wdata;\n", "probe wires")
+                        "    logic [SLICES-1:0][127:0]      probe_wdata;\n"
+                        "    logic [SLICES-1:0][1:0]        probe_valid;\n"
+                        "    logic [SLICES-1:0][1:0]        probe_written;\n"
+                        "    logic [SLICES-1:0][1:0]        probe_open;\n"
+                        "    logic [SLICES-1:0][1:0][TAG_BITS-1:0] probe_tag;\n", "probe wires")
     text = replace_once(text, SLICE_INSTANCE_END,
                         "            .copy_data              (copy_data[k]),\n"
                         "            .probe_ce               (probe_ce[k]),\n"
                         "            .probe_we               (probe_we[k]),\n"
                         "            .probe_addr             (probe_addr[k]),\n"
-                        "            .probe_wdata            (probe_wdata[k])\n", "slice instance")
+                        "            .probe_wdata            (probe_wdata[k]),\n"
+                        "            .probe_valid            (probe_valid[k]),\n"
+                        "            .probe_written          (probe_written[k]),\n"
+                        "            .probe_open             (probe_open[k]),\n"
+                        "            .probe_tag              (probe_tag[k])\n", "slice instance")
     shadow = f"""    // Edited copy of slice {index}
     logic [TAGS-1:0]               shadow_busy;
     logic                          shadow_copy_ready;
@@ -71,6 +87,10 @@ def shadow_packer(text, index):
     logic                          shadow_we;
     logic [WORD_BITS-1:0]          shadow_addr;
     logic [127:0]                  shadow_wdata;
+    logic [1:0]                    shadow_valid;
+    logic [1:0]                    shadow_written;
+    logic [1:0]                    shadow_open;
+    logic [1:0][TAG_BITS-1:0]      shadow_tag;
 
     frm_packer_slice_edit #(
         .INDEX     ({index}),
@@ -104,7 +124,11 @@ def shadow_packer(text, index):
         .probe_ce               (shadow_ce),
         .probe_we               (shadow_we),
         .probe_addr             (shadow_addr),
-        .probe_wdata            (shadow_wdata)
+        .probe_wdata            (shadow_wdata),
+        .probe_valid            (shadow_valid),
+        .probe_written          (shadow_written),
+        .probe_open             (shadow_open),
+        .probe_tag              (shadow_tag)
     );
 
 """
@@ -145,7 +169,43 @@ def shadow_packer(text, index):
     end
 
 """
+    if lemmas is not None:
+        compare += LEMMAS.format(index=index, case=lemmas)
     return replace_once(text, FEED, compare + FEED, "descriptor feed")
+
+
+# Lemmas of the original packer and of the copy, asserted beside the
+# comparison and so proved with it, never assumed. They give the engine the
+# induction steps that it does not find alone: the backlog of packets that
+# wait for their rows stays at 3 or less, the open tag follows the oldest
+# waiting tag, and every segment not yet in the SRAM carries a tag between
+# the oldest waiting one and the open one.
+LEMMAS = """    // Lemmas
+    always_comb begin
+        if (!core_reset) begin
+            assert (uncommitted <= TAIL_BITS'(3));
+            assert (open_tag == commit_tag + TAG_BITS'(uncommitted) + TAG_BITS'(broadcast_commit));
+            for (int k = 0; k < SLICES; k++) begin
+                for (int h = 0; h < 2; h++) begin
+                    if (probe_valid[k][h] && !probe_written[k][h]) begin
+                        assert (TAIL_BITS'(TAG_BITS'(probe_tag[k][h] - commit_tag)) <= uncommitted + TAIL_BITS'(broadcast_commit));
+                    end
+                    if (probe_valid[k][h] && probe_open[k][h]) begin
+                        assert (probe_tag[k][h] == broadcast_tag_before);
+                    end
+                end
+                if (probe_valid[k][0] && probe_open[k][0] && !probe_valid[k][1]) begin
+                    assert (!probe_written[k][0]);
+                end
+            end
+            assert (shadow_valid == probe_valid[{index}]);
+            assert (shadow_written == probe_written[{index}]);
+            assert (shadow_open == probe_open[{index}]);
+{case}
+        end
+    end
+
+"""
 
 
 # The reader is replaced by free inputs: a read can come in any cycle that
@@ -292,6 +352,7 @@ def main():
     parser.add_argument("--edit", required=True, help="sed script applied to the slice copy")
     parser.add_argument("--slice", type=int, required=True, help="index of the edited slice")
     parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--lemmas", help="assertions of this edit, added to the packer lemmas")
     args = parser.parse_args()
 
     rtl = os.path.join(args.root, "rtl")
@@ -308,10 +369,16 @@ def main():
     with open(os.path.join(rtl, "frm_packer.sv")) as handle:
         packer_text = handle.read()
 
+    lemmas = None
+    if args.lemmas:
+        with open(args.lemmas) as handle:
+            lemmas = "".join("            " + line if line.strip() else line
+                             for line in handle if not line.startswith("//"))
+
     files = {
         "slice_original.sv": probed_slice(slice_text, "frm_packer_slice"),
         "slice_edit.sv": probed_slice(edited, "frm_packer_slice_edit"),
-        "packer_shadow.sv": shadow_packer(packer_text, args.slice),
+        "packer_shadow.sv": shadow_packer(packer_text, args.slice, lemmas),
         "stubs.sv": STUBS,
         "top.sv": ENVIRONMENT,
     }
