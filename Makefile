@@ -14,6 +14,7 @@ include model/model.mk
 include model/murphi/model.mk
 include scripts/floorplan.mk
 include scripts/signoff.mk
+include scripts/mutant_proof.mk
 include flow/views.mk
 include scripts/eco_signoff.mk
 
@@ -73,7 +74,8 @@ test:
 OWN_CHECKS = reset-xcheck reset-xcheck-bad scan-sim scan-sim-bad \
              clock-measure clock-measure-bad hold-report hold-report-bad \
              cell-targets cell-targets-bad check-floorplan \
-             slice-proof slice-proof-bad eco-bad layout-views view-corners-bad
+             slice-proof slice-proof-bad mutant-proof mutant-proof-bad eco-bad \
+             layout-views view-corners-bad
 
 .PHONY: signoff signoff-run signoff-own
 signoff: final
