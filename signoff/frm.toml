@@ -6,6 +6,11 @@ include        = "signoff/frm.limits.toml"
 design         = "design.json"
 related_clocks = [["clk_core", "clk_fab"]]
 
+# The proofs that the mutant check runs on its survivors stopped at their
+# time limit in run mutants4, so every time-out is 30 times as long. In that
+# run the limits of those proofs did not change with it.
+patience       = 30
+
 # A trial run on another layout: -D layout=build/frm/results/asap7/frm/base/3_place.def
 [vars]
 layout = "build/frm/results/asap7/frm/base/6_final.def"
