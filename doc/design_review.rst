@@ -165,26 +165,33 @@ A mutant that survived sign-off showed the weakness of the testbench below.
      - ``mixed`` (352 commit timing cases, each end segment and EOP phase,
        with and without reads); every run's ``COMMIT_LATENCY`` check
 
-The mutants below survive the testbench. Each comes with the reason why no
-input reaches an output or a register through it. Mutant 24 is proved so by
-a property check. The others rest on the reasons given.
+The mutants below survive the testbench. Each is proved by a property check
+to change no output from a zero start, so no test through the ports can
+catch it. The sign-off command's own proofs do not decide them (run
+``mutants4``), so they stay survivors of its draw.
 
-- 3 (slice 7 tags its end segment with the next packet's tag): segment 14 of
-  the same packet shares the row and keeps the right tag until the row is
-  written, so the commit waits exactly as before.
-- 24 (slice 7 marks segment 15 open for good): a property check
-  (``make slice-proof``, with the real lane decode and compaction and free
-  read requests) proves that a slice 7 with this edit matches the original at
-  its SRAM pins, its SOP copy and the commit run in every cycle from a zero
-  start, but sign-off still counts it as a survivor.
-- 27 (slice 5 sets bit 0 of the tag of segment 11): segment 10 of the same
-  packet marks the right tag, and a younger packet seven tags on never waits
-  while an older one is uncommitted.
+- 3 (slice 7 tags its end segment 15 with the next packet's tag): segment
+  14 of the same packet keeps the right tag in the same row until both are
+  written, so the commit waits exactly as before. Proved by ``make
+  slice-proof`` (``end_tag``) with the packer lemmas and one lemma of its
+  own.
+- 24 (slice 7 marks segment 15 open for good): ``make slice-proof``
+  (``open_flag``, with the real lane decode and compaction and free read
+  requests) proves that the edited slice matches the original at its SRAM
+  pins, its SOP copy and the commit run in every cycle.
+- 27 (slice 5 sets bit 0 of the tag of segment 11): a waiting packet whose
+  segment 11 is not yet written is always marked busy by another segment,
+  and the backlog of at most 3 waiting packets keeps the wrongly marked tag
+  behind the first busy one. Proved by ``make slice-proof`` (``odd_tag``)
+  with the packer lemmas and two lemmas of its own.
 - 9 (the clock gate of counter set 0 held open): the counters load their own
   value in every cycle without an event, a clear or a reset, so the extra
-  edges change nothing.
+  edges change nothing. Proved by ``make mutant-proof`` (``gate_open``) on
+  ``frm_stats`` with the kit clock gate as a latch and an AND.
 - 12 (a padding bit of the descriptor SRAM inverted on write): the reader
-  never uses bits 63:56 of a descriptor word, and no register shows them.
+  never uses bits 63:56 of a descriptor word. Proved by ``make
+  mutant-proof`` (``padding_bit``) on ``frm_packer`` with the descriptor
+  SRAM model.
 - 99 (control draw; the ``BYTES_HI`` holding register loaded on a ``PKTS``
   read): bits 47:32 of every byte count stay zero until a channel has taken
   4 GiB, about 67 million ``clk_core`` cycles at the full rate.
@@ -192,8 +199,13 @@ a property check. The others rest on the reasons given.
   descriptor SRAM holds pairs): no case that changes the order or timing of
   the output was found, and none was proved impossible.
 
-The same property check with the edits of 3 and 27 reached no verdict, so
-those two rest on the reasons given above.
+The packer lemmas are assertions that each tag proof proves along with the
+comparison: at most 3 packets wait for their rows, the open tag follows the
+waiting ones, every segment not yet written carries a tag between the
+oldest waiting one and the open one, and an open segment carries the open
+packet's tag. Without them the engine reached no verdict on 3 in an hour.
+Each proof has a bad case that gives a counterexample, and the clock-gate
+model has one in which a shut gate must change the counters.
 
 4. Status
 =========
@@ -289,7 +301,7 @@ specification lists.
 
 The mutant draw of the ECO's function sign-off run on the patched copy
 catches 25 of 30. The five survivors are mutants 3, 9, 12, 24 and 27 of
-section 3, in the same places and for the same reasons, and none lies in
+section 3, in the same places and with the same proofs, and none lies in
 the logic that revision 1.1 adds. The control draw catches 18 of 20, and its
 survivors are 99 and 103 of section 3. Each line that the revision adds has
 its own edit, which the testbench must catch (``make eco-flag-mutants``).
