@@ -214,6 +214,8 @@ Every covering test above passed in sign-off run ``rel1``: the twelve
 testbench runs on the RTL and on the final netlist, and the hold report by
 class at SS, TT and FF in both modes. The buffer and sequence models ran
 to completion in ``make model`` in the same run. No finding is open.
+In run ``signoff4`` every covering test passed again, with the property
+checks of section 3 and their bad cases in ``make signoff``.
 
 5. Review of revision 1.1
 =========================

@@ -150,7 +150,16 @@ the clock-gate cell's enable pin. The pending rows of both releases now
 begin with ``tool:`` and say this, and the README says the same. The draw
 stays at 25 of 30, so both releases stay SIGNOFF OPEN.
 
-5. Not run or not checked
+5. Continuous integration
+=========================
+
+CI runs the mutant check of both configurations, now with ``patience``
+set. ``.ci/run`` passed all 18 steps from a clean clone of commit
+``8c1eb8b`` with an empty environment and home folder in 1,120 s (18 min
+40 s), while the release run of the same commit used most of the other
+cores. It took 15 min 17 s on an otherwise idle machine before this run.
+
+6. Not run or not checked
 =========================
 
 The command's own proofs were not repeated outside the command. The own

@@ -29,3 +29,4 @@ rel11,3de7edb,release,8,64487,13943,10029,55.6,23.0,0,9.6,,0,clean checkout: mak
 enables1,98f6f23,function checks,8,,,,,,,,,,revision 1.1 edits of the new logic with the load-enable checker: the copy without an edit passes all 12 runs and all 16 edits are caught
 rebuild1,110abf5,release,8,64487,13943,10029,55.6,23.0,0,9.6,,0,clean checkout on a new machine: both layouts and every sign-off figure as in rel11; open on mutants alone; make model needed the Murphi verifier installed
 mutants4,8c1eb8b,function checks,8,,,,,,,,,,"mutant check alone on both releases before and after patience 30: 25 of 30 in both, verdicts and proof limits unchanged; own property checks prove all five survivors change no output (3 and 27 with packer lemmas in 16 and 23 min, 9 in 18 s, 12 in 11 min, 24 in 48 s), each bad case fails"
+signoff4,8c1eb8b,release,8,64487,13943,10029,55.6,23.0,0,9.6,,0,"clean checkout: make signoff open on mutants alone for 1.0 (27 pass) and the ECO (28 pass) with every own check including the survivor property checks; views and models pass; --release fails on mutants alone for both; GDS digests as release 1.1; no release 1.2"
