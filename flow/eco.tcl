@@ -56,9 +56,10 @@ extract_wires $report_dir/5_4_eco_before.spef
 # follow the tree, and the wires are read again, since a load that the
 # constraints set is timed wrongly until then.
 set ::clock_tree_built 1
+set mode_sdc [dict create func $::env(FRM_SDC) shift $::env(FRM_SHIFT_SDC)]
 foreach mode $modes {
     set ::env(SIGNOFF_MODE) $mode
-    read_sdc -mode $mode $::env(FRM_ROOT)/constraints/frm_$mode.sdc
+    read_sdc -mode $mode [dict get $mode_sdc $mode]
     set_mode $mode
     set_propagated_clock [all_clocks]
 }

@@ -9,6 +9,7 @@ include $(FRM_ROOT)/tools/flow.mk
 BUILD         ?= build/frm
 RTL_FILE_LIST ?= rtl/files.f
 FLOW_SDC      ?= constraints/frm_func.sdc
+SHIFT_SDC     ?= constraints/frm_shift.sdc
 SDC_HELPERS   ?= /opt/signoff
 STAT_CHANNELS ?= 8
 NUM_CORES     ?= 4
@@ -38,6 +39,7 @@ ORFS_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  FRM_NETLIST=$(NETLIST) \
                  RESET_SYNC_LIST=$(SYNTH_DIR)/reset_sync.txt \
                  FRM_SDC=$(abspath $(FLOW_SDC)) \
+                 FRM_SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
                  NUM_CORES=$(NUM_CORES) \
                  $(ORFS_TOOLS)
 
@@ -158,7 +160,7 @@ include $(FRM_ROOT)/tools/eco.mk
 
 ECO_SETTINGS   = $(ROUTE_SETTINGS) $(FRM_ROOT)/flow/config_eco.mk $(FRM_ROOT)/tools/eco.mk
 ECO_SCRIPTS    = $(addprefix $(FRM_ROOT)/flow/,eco.tcl repair.tcl)
-ECO_SDC        = $(FLOW_SDC) constraints/frm_shift.sdc
+ECO_SDC        = $(FLOW_SDC) $(SHIFT_SDC)
 ECO_MAKE       = $(ORFS_MAKE) DESIGN_CONFIG=$(FRM_ROOT)/flow/config_eco.mk \
                  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)"
 

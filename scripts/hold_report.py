@@ -192,6 +192,36 @@ def check_slack(report, folder):
     return results
 
 
+def crossing_flops(netlist):
+    """Registers of the netlist whose names mark them as crossing registers."""
+    return sorted(name for name, (master, _) in netlist.instances.items()
+                  if master.startswith(("SDF", "DFF")) and re.search(r"xfer_(core|fab)_", name))
+
+
+def check_exception_count(report, folder, netlist):
+    """The multicycle hold of each functional session selects every crossing register of the netlist."""
+    if netlist is None:
+        report.item("hold/exception_registers", False, "no netlist is given to count the crossing registers in")
+        return
+    expected = len(crossing_flops(netlist))
+    report.line(f"Crossing registers in the netlist: {expected}. Registers that the multicycle hold selects:")
+    report.line()
+    for corner in CORNERS:
+        path = os.path.join(folder, f"hold_func_{corner}.txt")
+        try:
+            value = read_slack(path).get("crossing_exception_registers")
+            if value is None:
+                raise Unreadable(f"{path} has no crossing_exception_registers")
+            if value == "none":
+                raise Unreadable(f"the constraints read in {path} give no count")
+            count = int(value)
+        except (OSError, ValueError, Unreadable) as error:
+            report.item(f"hold/exception_registers/func/{corner}", False, f"no count: {error}")
+            continue
+        report.item(f"hold/exception_registers/func/{corner}", count == expected and expected > 0,
+                    f"{count} registers selected, {expected} crossing registers in the netlist")
+
+
 def explain_empty_classes(report, count, results):
     """A class without hold buffers says why, the crossing class with the slack of its own paths."""
     for kind in CLASSES:
@@ -226,6 +256,8 @@ def main():
     parser.add_argument("--slack", required=True, help="folder of the hold_MODE_CORNER.txt results")
     parser.add_argument("--output", help="file for the report")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's cell and SRAM LEFs)")
+    parser.add_argument("--exception-count", action="store_true",
+                        help="hold the multicycle hold's register count at each corner to the netlist's crossing registers")
     options = parser.parse_args()
 
     report = Report(options.output)
@@ -240,6 +272,8 @@ def main():
         results = check_slack(report, options.slack)
         report.line()
         explain_empty_classes(report, report.counts, results)
+        if options.exception_count:
+            check_exception_count(report, options.slack, netlist)
     except (Unreadable, OSError, ValueError, IndexError, KeyError) as error:
         report.item("read", False, f"{type(error).__name__}: {error}")
     report.close()

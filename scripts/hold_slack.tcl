@@ -49,6 +49,13 @@ if {[catch {
         error "no hold check on a crossing path is timed"
     }
     set crossing_slack [get_property $crossing_worst slack]
+
+    # Registers that the constraints' multicycle hold selects, where they
+    # count them
+    set exception_registers none
+    if {[info exists ::crossing_exception_registers]} {
+        set exception_registers $::crossing_exception_registers
+    }
     set crossing_start [get_full_name [get_property $crossing_worst startpoint]]
     set crossing_end   [get_full_name [get_property $crossing_worst endpoint]]
 } message]} {
@@ -69,6 +76,7 @@ puts $handle "violating_endpoints $violating"
 puts $handle "worst_path $start -> $end"
 puts $handle [format "crossing_hold_slack_ps %.1f" $crossing_slack]
 puts $handle "crossing_worst_path $crossing_start -> $crossing_end"
+puts $handle "crossing_exception_registers $exception_registers"
 close $handle
 
 puts [format "hold slack in %s mode at %s: %.1f ps, %d endpoints below zero, worst %s -> %s" \

@@ -5,6 +5,9 @@
 MUTANT_PROOF_DIR = $(BUILD_DIR)/verify/mutant_proof
 MUTANT_CASES     = $(VERIFY_CASES)/mutant_proof
 
+# The sources under proof: the project's own, or a copy with rtl/ inside
+PROOF_ROOT      ?= $(FRM_ROOT)
+
 # Statistics with the kit clock gate as a latch and an AND, so every
 # clk_core edge and every gated edge is modelled.
 MUTANT_STATS     = --module frm_stats --source rtl/frm_clock_gate.sv --stub ICGx1_ASAP7_75t_R \
@@ -20,7 +23,7 @@ MUTANT_PACKER    = --module frm_packer --source rtl/frm_packer_slice.sv --source
 define mutant_proof
 	@mkdir -p $(3)
 	rm -rf $(3)/proof $(3)/proof.log $(3)/proof.status
-	$(PYTHON) $(FRM_ROOT)/scripts/mutant_proof.py --root $(FRM_ROOT) --edit $(1) $(2) --out $(3)
+	$(PYTHON) $(FRM_ROOT)/scripts/mutant_proof.py --root $(abspath $(PROOF_ROOT)) --edit $(1) $(2) --out $(3)
 	cd $(3) && timeout 1800 sby -f proof.sby > proof.log 2>&1; echo $$? > $(3)/proof.status; tail -3 $(3)/proof.log
 endef
 

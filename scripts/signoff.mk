@@ -25,6 +25,10 @@ VERIFY_CLOCKS   ?= $(if $(filter 3_place,$(VERIFY_STAGE)),ideal,propagated)
 VERIFY_DIR      ?= $(BUILD_DIR)/verify/$(VERIFY_STAGE)
 
 VERIFY_CORNERS   = SS TT FF
+
+# Each mode's constraints, those of the layout under check
+MODE_SDC_func    = $(FLOW_SDC)
+MODE_SDC_shift   = $(SHIFT_SDC)
 VERIFY_MODES     = func shift
 VERIFY_CASES     = $(FRM_ROOT)/tests/cases
 
@@ -46,7 +50,7 @@ define timing_session
 	CHECK_RC="$(call orfs_value,SET_RC_TCL)" \
 	CHECK_DEF=$(abspath $(or $(6),$(VERIFY_DEF))) \
 	CHECK_SPEF="$(abspath $(filter-out none,$(or $(7),$(VERIFY_SPEF))))" \
-	CHECK_SDC=$(FRM_ROOT)/constraints/frm_$(2).sdc \
+	CHECK_SDC=$(abspath $(MODE_SDC_$(2))) \
 	CHECK_CLOCKS=$(or $(5),$(VERIFY_CLOCKS)) \
 	CHECK_REPORT=$(abspath $(4)).txt \
 	$(call timing_run,$(VERIFY_THREADS),$(FRM_ROOT)/scripts/$(3)) > $(4).log 2>&1; \
@@ -106,6 +110,7 @@ clock-measure-bad:
 
 HOLD_RUNS        = $(foreach mode,$(VERIFY_MODES),$(addprefix hold-slack-$(mode)-,$(VERIFY_CORNERS)))
 HOLD_BAD         = $(VERIFY_DIR)/hold_bad
+HOLD_REPORT_ARGS ?=
 
 .PHONY: hold-report hold-report-bad $(HOLD_RUNS)
 hold-report: $(HOLD_RUNS)
@@ -113,7 +118,7 @@ hold-report: $(HOLD_RUNS)
 	    grep -h "^FAIL" $$stem.log 2> /dev/null; \
 	done; true
 	$(PYTHON) $(FRM_ROOT)/scripts/hold_report.py --def $(VERIFY_DEF) --netlist $(VERIFY_NETLIST) \
-	    --slack $(VERIFY_DIR) --output $(VERIFY_DIR)/hold_report.txt
+	    --slack $(VERIFY_DIR) --output $(VERIFY_DIR)/hold_report.txt $(HOLD_REPORT_ARGS)
 
 $(HOLD_RUNS): hold-slack-%:
 	$(call timing_session,$(lastword $(subst -, ,$*)),$(firstword $(subst -, ,$*)),hold_slack.tcl,$(VERIFY_DIR)/hold_$(subst -,_,$*))
@@ -132,6 +137,31 @@ hold-report-bad:
 	@[ "$$(cat $(HOLD_BAD)/hold_func_FF.status)" != 0 ] || { echo "missed: the session passed"; exit 1; }
 	$(call expect_failures,$(HOLD_BAD)/hold_func_FF.log,hold/func/FF)
 	@echo "bad hold case failed as expected"
+
+# Sessions that give too few registers, no count and no count line for the
+# multicycle hold must each fail against the netlist under check.
+HOLD_COUNT_BAD   = $(VERIFY_CASES)/hold_count_bad
+
+.PHONY: hold-count-bad
+hold-count-bad:
+	@mkdir -p $(VERIFY_DIR)
+	! $(PYTHON) $(FRM_ROOT)/scripts/hold_report.py --def $(VERIFY_DEF) --netlist $(VERIFY_NETLIST) \
+	    --slack $(HOLD_COUNT_BAD) --exception-count > $(VERIFY_DIR)/hold_count_bad.txt
+	@grep "exception_registers" $(VERIFY_DIR)/hold_count_bad.txt
+	$(call expect_failures,$(VERIFY_DIR)/hold_count_bad.txt,hold/exception_registers/func/SS \
+	    hold/exception_registers/func/TT hold/exception_registers/func/FF)
+	@echo "bad exception count case failed as expected"
+
+# ---------------------------------------------------------------------------
+# Worst endpoints
+# ---------------------------------------------------------------------------
+
+# The 20 worst setup endpoints of the layout under check at SS, by unit
+.PHONY: worst-endpoints
+worst-endpoints:
+	$(call timing_session,SS,func,worst_endpoints.tcl,$(VERIFY_DIR)/endpoints_SS)
+	@cat $(VERIFY_DIR)/endpoints_SS.txt || cat $(VERIFY_DIR)/endpoints_SS.log
+	@[ "$$(cat $(VERIFY_DIR)/endpoints_SS.status)" = 0 ]
 
 # ---------------------------------------------------------------------------
 # Cells, outline and scan chains
@@ -209,6 +239,7 @@ XCHECK_CUT       = $(VERIFY_CASES)/xcheck_bad/unreset.sed
 # so that a patched copy of the sources brings its own.
 XCHECK_MODELS   ?= $(dir $(RTL_FILE_LIST))sim_files.f
 XCHECK_BENCH    ?= $(patsubst %rtl/,%tb/,$(dir $(RTL_FILE_LIST)))frm_tb.f
+XCHECK_ARGS     ?=
 
 # The RTL and the testbench's xcheck run in the four-state simulator:
 # folder and RTL edit. The bench fails on any unknown control output from
@@ -218,7 +249,7 @@ define xcheck_simulation
 	rm -f $(1)/simulation.log $(1)/simulation.status
 	for file in $(RTL_SOURCES); do sed -e "" $(2) $$file > $(1)/rtl/$$(basename $$file); done
 	{ grep -v "^-f" $(XCHECK_MODELS); printf "$(abspath $(1))/rtl/%s\n" $(notdir $(RTL_SOURCES)); cat $(XCHECK_BENCH); } > $(1)/files.f
-	$(call sim_run,$(1)/files.f,frm_tb,+test=xcheck +seed=1) > $(1)/simulation.log 2>&1; \
+	$(call sim_run,$(1)/files.f,frm_tb,+test=xcheck +seed=1 $(XCHECK_ARGS)) > $(1)/simulation.log 2>&1; \
 	    echo $$? > $(1)/simulation.status; tail -3 $(1)/simulation.log
 endef
 
@@ -249,7 +280,7 @@ SLICE_CASES      = $(VERIFY_CASES)/slice_proof
 define slice_proof
 	@mkdir -p $(3)
 	rm -rf $(3)/proof $(3)/proof.log $(3)/proof.status
-	$(PYTHON) $(FRM_ROOT)/scripts/slice_proof.py --root $(FRM_ROOT) --edit $(1) --slice $(2) --out $(3) $(if $(4),--lemmas $(4))
+	$(PYTHON) $(FRM_ROOT)/scripts/slice_proof.py --root $(abspath $(PROOF_ROOT)) --edit $(1) --slice $(2) --out $(3) $(if $(4),--lemmas $(4))
 	cd $(3) && timeout $(SLICE_PROOF_SECONDS) sby -f proof.sby > proof.log 2>&1; echo $$? > $(3)/proof.status; tail -3 $(3)/proof.log
 endef
 
