@@ -17,6 +17,7 @@ include scripts/signoff.mk
 include scripts/mutant_proof.mk
 include flow/views.mk
 include scripts/eco_signoff.mk
+include flow/frm_1100.mk
 
 SIGNOFF_CONFIG ?= signoff/frm.toml
 ECO_CONFIG     ?= signoff/frm_$(ECO_NAME).toml
