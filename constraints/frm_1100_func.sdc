@@ -107,9 +107,15 @@ set_output_delay {*}$core_outside -min -40 [get_ports scan_out*]
 # The scan flops check their scan inputs in this mode too, but scan_en is
 # held at 0 here, so a scan input never reaches a register's state. The
 # equivalence check proves the netlist with scan_en at 0 equal to the RTL,
-# which reads no scan input. Their setup check is removed for that reason;
-# the hold check stays.
-set_false_path -setup -from $scan_inputs
+# which reads no scan input. The setup check into the phase sampler is
+# removed for that reason: it heads its chain and takes its bit on the
+# falling clk_core edge, and the lane budget leaves less than that half
+# cycle. The hold check stays, and so do the other chains' heads.
+set falling_registers [all_registers -cells -edge_triggered -fall_clock clk_core]
+if {[llength $falling_registers] != 1} {
+    error "expected the phase sampler alone on the falling clk_core edge, found [llength $falling_registers]"
+}
+set_false_path -setup -from $scan_inputs -to $falling_registers
 
 # Flow targets for the free test ports
 if {!$test_ports_held} {

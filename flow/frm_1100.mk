@@ -10,8 +10,13 @@ GRADE_SDC        = constraints/frm_1100_func.sdc
 GRADE_SHIFT_SDC  = constraints/frm_shift.sdc
 GRADE_CORES     ?= 8
 
-# The testbench's clock periods and the timing targets of the grade in ns
-GRADE_PERIODS    = clk_core=0.909:0.909 clk_fab=1.818:1.818
+# The testbench's clock periods and the timing targets of the grade in ns.
+# The testbench makes its clocks in steps of 1 ps and counts clk_core edges
+# from the time and its period, so it runs at 0.908 ns, the nearest period
+# under the target whose half is a whole picosecond. At 0.909 ns the half
+# period of 454.5 ps is rounded and the edge count drifts by one edge in
+# about 900.
+GRADE_PERIODS    = clk_core=0.908:0.909 clk_fab=1.816:1.818
 
 # Revision 1.1 is the grade's function, and its patches come first. The
 # grade's own changes, where it has any, follow from grade/.
