@@ -14,7 +14,9 @@ include model/model.mk
 include model/murphi/model.mk
 include scripts/floorplan.mk
 include scripts/signoff.mk
+include scripts/grade_checks.mk
 include scripts/mutant_proof.mk
+include scripts/phase_runs.mk
 include flow/views.mk
 include scripts/eco_signoff.mk
 include flow/frm_1100.mk
@@ -41,46 +43,73 @@ signoff-early: place
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-CI_STEPS = model-test \
-           signoff-function \
-           reset-xcheck \
-           reset-xcheck-bad \
-           cell-targets-bad \
-           unit-size-bad \
-           place \
-           equiv \
-           equiv-bad \
-           check-floorplan \
-           check-floorplan-bad \
-           place-checks-bad \
-           signoff-early \
-           eco-model-test \
-           eco-function \
-           eco-reset-xcheck \
-           eco-reset-xcheck-bad \
-           eco-flag-mutants
+# Two lanes run side by side: the function checks of both releases, and the
+# layouts through placement with the grade's. Each lane keeps to its own
+# sources and build folders, and the patched copies are made before either
+# starts.
+CI_FUNCTION_STEPS = model-test \
+                    signoff-function \
+                    reset-xcheck \
+                    reset-xcheck-bad \
+                    eco-model-test \
+                    eco-function \
+                    eco-reset-xcheck \
+                    eco-reset-xcheck-bad \
+                    eco-flag-mutants
 
-.PHONY: test
-test:
-	scripts/run_steps.sh $(CI_STEPS)
+CI_LAYOUT_STEPS   = cell-targets-bad \
+                    unit-size-bad \
+                    place \
+                    equiv \
+                    equiv-bad \
+                    check-floorplan \
+                    check-floorplan-bad \
+                    place-checks-bad \
+                    signoff-early \
+                    $(GRADE_NAME)-function \
+                    $(GRADE_NAME)-place \
+                    $(GRADE_NAME)-equiv \
+                    $(GRADE_NAME)-placed-floorplan \
+                    $(GRADE_NAME)-signoff-early \
+                    $(GRADE_NAME)-phase-runs \
+                    $(GRADE_NAME)-phase-runs-bad
+
+.PHONY: test test-function test-layout
+test: $(ECO_SRC)/design.json $(GRADE_SRC)/design.json
+	$(MAKE) --no-print-directory -j 2 --output-sync=target test-function test-layout
+
+test-function:
+	MAKEFLAGS= scripts/run_steps.sh $(CI_FUNCTION_STEPS)
+
+test-layout:
+	MAKEFLAGS= scripts/run_steps.sh $(CI_LAYOUT_STEPS)
 
 # ---------------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
-# Rebuilds the level to GDS, runs the sign-off command with its record,
-# then the project's own target checks, each beside its bad case, and
-# writes the hand-off views. Revision 1.1 follows in the same way on the
-# layout of its ECO stage. Every step runs; any failure fails the target.
+# Rebuilds every level to GDS and runs the sign-off command with its record
+# and the project's own checks, each beside its bad case: release 1.0, then
+# revision 1.1 on the layout of its ECO stage, then the 1,100 MHz grade. The
+# property checks of the mutant survivors, on the sources of 1.0 and on the
+# grade's, run in a second lane beside them, since they take an hour on
+# three threads. Every step runs; any failure fails the target.
 OWN_CHECKS = reset-xcheck reset-xcheck-bad scan-sim scan-sim-bad \
              clock-measure clock-measure-bad hold-report hold-report-bad \
-             cell-targets cell-targets-bad check-floorplan \
-             slice-proof slice-proof-bad mutant-proof mutant-proof-bad eco-bad \
+             cell-targets cell-targets-bad check-floorplan eco-bad \
              layout-views view-corners-bad
 
-.PHONY: signoff signoff-run signoff-own
-signoff: final
-	scripts/run_steps.sh signoff-run signoff-own signoff-$(ECO_NAME)
+PROOF_STEPS = slice-proof slice-proof-bad mutant-proof mutant-proof-bad $(GRADE_PROOFS)
+
+.PHONY: signoff signoff-levels signoff-proofs signoff-run signoff-own
+signoff: final $(GRADE_SRC)/design.json
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-levels signoff-proofs
+
+signoff-levels:
+	MAKEFLAGS= scripts/run_steps.sh signoff-run signoff-own signoff-$(ECO_NAME) signoff-$(GRADE_NAME)
+
+signoff-proofs:
+	MAKEFLAGS= scripts/run_steps.sh $(PROOF_STEPS)
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/frm
