@@ -30,3 +30,6 @@ enables1,98f6f23,function checks,8,,,,,,,,,,revision 1.1 edits of the new logic 
 rebuild1,110abf5,release,8,64487,13943,10029,55.6,23.0,0,9.6,,0,clean checkout on a new machine: both layouts and every sign-off figure as in rel11; open on mutants alone; make model needed the Murphi verifier installed
 mutants4,8c1eb8b,function checks,8,,,,,,,,,,"mutant check alone on both releases before and after patience 30: 25 of 30 in both, verdicts and proof limits unchanged; own property checks prove all five survivors change no output (3 and 27 with packer lemmas in 16 and 23 min, 9 in 18 s, 12 in 11 min, 24 in 48 s), each bad case fails"
 signoff4,8c1eb8b,release,8,64487,13943,10029,55.6,23.0,0,9.6,,0,"clean checkout: make signoff open on mutants alone for 1.0 (27 pass) and the ECO (28 pass) with every own check including the survivor property checks; views and models pass; --release fails on mutants alone for both; GDS digests as release 1.1; no release 1.2"
+gp1,fe90e07,place,8,59450,13943,9714,54.4,43.5,0,,,,"1,100 MHz grade, first placement with the settings of release 1.0: synthesis 51438 cells"
+grade1,fe90e07,signoff,8,,13943,10166,,40.9,0,8.8,4,0,"1,100 MHz grade, first route and sign-off: bench, gatesim, coverage and mutants fail on the testbench's edge count at 0.909 ns; constrained fails on the clk_fab chain heads' scan inputs"
+grade2,8e7bc02,signoff,8,64946,13943,10173,,43.9,0,9.1,4,0,"1,100 MHz grade with the testbench at 0.908 ns and the scan exception on the sampler alone: open on mutants alone (25 of 30); every own check passes"

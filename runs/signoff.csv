@@ -16,6 +16,23 @@ frm,setup_slack_ns,0.022064
 frm,synth_cells,51090
 frm,timed_endpoints,60758
 frm,wire_length_um,742673
+frm_1100,bench_eop_commit_cycles_max,7
+frm_1100,bench_fab_segments_per_cycle,16
+frm_1100,bench_rx_blocks_per_cycle,8
+frm_1100,cell_area_um2,10173.4
+frm_1100,core_area_um2,39819.5
+frm_1100,die_area_um2,42200.9
+frm_1100,excepted_endpoints,5100
+frm_1100,exceptions,15
+frm_1100,hold_slack_ns,0.009083
+frm_1100,max_delays_ns,5.727
+frm_1100,multicycles,1
+frm_1100,period_ns,0.909
+frm_1100,power_mw,108.417
+frm_1100,setup_slack_ns,0.043897
+frm_1100,synth_cells,51438
+frm_1100,timed_endpoints,60777
+frm_1100,wire_length_um,755181
 frm_eco1,bench_eop_commit_cycles_max,7
 frm_eco1,bench_fab_segments_per_cycle,16
 frm_eco1,bench_rx_blocks_per_cycle,8
