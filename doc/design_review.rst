@@ -320,3 +320,115 @@ or the clear's transfer register changes after a ``clk_core`` edge at which
 every cycle out of reset. Run ``enables1`` catches all 16 edits: both
 every-cycle edits through that checker, and the clear's edit passes all 12
 runs without it. The ECO's layout and its sign-off draw do not change.
+
+6. Review of the 1,100 MHz grade
+================================
+
+The 1,100 MHz grade changes the clocks and the implementation of revision
+1.1, so its plan was reviewed in the same way, by working concrete cases
+through ordinary operation, limits and mode changes, and the budgets. Each
+finding below was shown with a failing case, and the plan was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The first plan kept the phase sampler, the one falling-edge flop, off
+       the head of its chain. Stitched after a rising-edge flop P of the
+       clk_core tree, the sampler takes P's new bit at the falling edge of
+       the shift cycle in which P loads it. Both then hold the same bit, the
+       chain unloads in one cycle fewer, and P's captured response is lost.
+     - medium
+     - The sampler stays at the head of chain 9, as in release 1.0. In
+       ``func`` the scan inputs carry no function, because ``scan_en`` is
+       held at 0, so the setup check from the scan inputs into the sampler
+       is removed with that written reason instead of taking the lane
+       budget. The equivalence check with ``scan_en`` at 0 proves the
+       reason.
+     - ``make frm_1100-scan-flush`` (every chain flushed with 0011 and a
+       single one, the measured length against the flop count; its bad
+       case, the sampler moved behind a rising-edge flop, fails on that
+       chain's length); ``make frm_1100-scan-order`` with its bad case;
+       ``make frm_1100-scan-sim``; the sign-off check of constrained paths,
+       which failed in run ``grade1`` while the exception took every scan
+       input; run ``grade2`` (lengths equal to the flop counts, one less on
+       chain 9)
+   * - G2
+     - The phase enable loads about 1,260 launch bits over about 180 um, an
+       obvious target for duplication in a stage of about 840 ps. A
+       precomputed copy reset to a fixed value starts in the wrong phase when
+       the core reset ends in the other half of the clk_fab period, and
+       transfers on the aligned edge while timing, which trusts the
+       multicycle hold, reports about 909 ps of hold margin. A query that
+       follows the original enable net misses the copies' registers, and hold
+       repair then adds up to about 240 um2 where the crossing budget is
+       zero.
+     - medium
+     - ``frm_phase``, the crossing registers and their enables are not
+       retimed or precomputed. A copy of the enable is loaded from the same
+       retimed sampler, and the grade's phase runs check every copy. The
+       multicycle hold selects the crossing registers through every register
+       named ``core_phase``, and a crossing register that no copy reaches
+       stops the constraints with an error. No copy was needed.
+     - ``make frm_1100-phase-runs`` (ten core resets released at five
+       offsets in each half of the clk_fab period and a fab reset alone,
+       with a checker on every listed copy of the enable and on the load of
+       every crossing register; its bad case fails after the five resets of
+       one half only); ``make frm_1100-hold-report`` with the exception's
+       register count at SS, TT and FF and its bad case
+       ``frm_1100-hold-count-bad``; run ``grade2`` (1,295 registers, the
+       netlist's 1,295 crossing flops, at each corner, and no crossing hold
+       buffer)
+   * - G3
+     - The outline was frozen at 50.15% starting utilization, and the
+       floorplan check allows one point. Synthesis for delay at 0.909 ns
+       that grows the cells by 5% gives 51.2% and fails the 50% target.
+     - low
+     - The grade keeps the synthesis settings of release 1.0 at the new
+       periods, and synthesis may grow by about 4% (340 um2). Threshold
+       swaps cost no area in ASAP7. Sizing and buffering come after the
+       start, and a register is duplicated only where a report names it.
+     - ``make frm_1100-check-floorplan`` and ``make frm_1100-cell-targets``
+       on the grade's first synthesis, runs ``gp1`` and ``grade2``
+       (8,078.5 um2, 0.6% over release 1.0, starting utilization 50.3%)
+   * - G4
+     - Under back-to-back 64-byte packets a 32-bit packet counter wraps
+       after 2^32 / (8/9 x 1.1 GHz) = 4.39 s, against 4.83 s in revision
+       1.1. Firmware that reads it every 4.5 s misses a wrap on the grade.
+     - low
+     - The interface specification, section 11, gives the grade's times
+       where they differ, the counter wrap times among them.
+     - none, a document item
+
+One weakness of these checks is listed. The checker of the phase runs
+takes an explicit list of the enable copies, and no check holds that list
+to the registers named ``core_phase``. A copy added to the RTL and left
+off the list would be caught only by the load checks of the crossing
+registers in the same runs and by the constraints' error for a crossing
+register that no copy reaches.
+
+The review found the following sound. The port budgets stay absolute,
+because the neighbours' launch and capture times do not scale with this
+block's clock, and the block keeps 479 ps on the lanes, 558 ps on
+``fab_ready``, 758 ps on the AHB-Lite inputs and 958 ps on the output
+stream. SRAM power scaled with the frequency is slightly pessimistic,
+since its leakage of 0.13 mW does not scale. The stage budget of about
+840 ps, 563 Gb/s at both ports, the full clk_core cycle of setup and hold
+at the crossings, about 310 ps each way at the sampler after the tree
+offset, uncertainty and OCV, the SRAM's minimum period of 157 ps in the
+kit's view and the commit budget of 9 cycles, 8.2 ns, were found sound as
+well.
+
+Every covering check above passed in run ``grade2``, in which the
+sign-off command passed every check but mutants. The grade's mutant draw catches 25
+of 30, with the five survivors of section 3 (3, 9, 12, 24 and 27) in the
+same places. The property checks of section 3 prove them again on the
+grade's copy of the sources (``make frm_1100-slice-proof`` and ``make
+frm_1100-mutant-proof``), and the item stands as one of the sign-off
+command. No finding is open.

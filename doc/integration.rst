@@ -280,3 +280,121 @@ The latest ``clk_fab`` sink is now the clear request register of CONTROL
 bit 1 (``u_ahb.stat_flag_clear_fab``), a port register of ``ahb_hwdata[1]``.
 Chains 5 to 8 hold 887 flops and chain 14 holds 846, one more each than in
 release 1.0. Chain 9 still shifts in one cycle fewer than it holds flops.
+
+11. The 1,100 MHz grade
+=======================
+
+The 1,100 MHz grade is the block of revision 1.1 built again from RTL for
+``clk_core`` at 1.1 GHz. For the chip it is a drop-in replacement of release
+1.1. Its ports, pin names, layers, positions and pin order, its outline of
+290.520 x 145.260 um and its nine macros are those of release 1.1, and
+firmware sees the same registers and the same ID, ``0x46524D02``. Two checks
+hold the layout to this. The sign-off command's frozen check finds the
+ports, pins, pin order and outline equal to those of the routed release
+1.1, and ``make frm_1100-lef-compare`` finds the pins and the outline of
+the grade's abstract equal to those of release 1.1's abstract. The
+interface specification, section 11, gives the times that differ at the
+ports. The grade's figures in this section come from its sign-off run
+``grade2``, and those of revision
+1.1 from run ``rel11``.
+
+11.1 Clocks
+-----------
+
+The grade takes the clocks in the following table. The rules of section 3
+on edge alignment and on the phase detector hold as they stand.
+
+============  =========  ===========================================================
+Clock         Frequency  Requirement at the pins
+============  =========  ===========================================================
+``clk_core``  1.1 GHz    from the chip PLL, period 0.909 ns
+``clk_fab``   550 MHz    from the same PLL, period 1.818 ns, 50% duty cycle, each
+                         rising edge aligned with a rising edge of ``clk_core``
+``scan_clk``  100 MHz    from a tester pin, asynchronous to both, used in test mode only
+============  =========  ===========================================================
+
+The tree arrivals at the crossing registers were 8.7 ps apart at SS, 6.3 ps
+at TT and 4.5 ps at FF. Skew between the two pins adds to this difference,
+which must stay within 80 ps as in section 3. Insertion delay at SS was
+263.9 ps on ``clk_core`` and 246.2 ps on ``clk_fab``.
+
+11.2 Port budgets, resets and test
+----------------------------------
+
+The port budgets of section 6 keep their values in picoseconds in both
+modes. One exception is added in functional mode. The setup check from the
+scan inputs into the phase sampler, the one falling-edge flop at the head
+of chain 9, is removed, because ``scan_en`` is held at 0 there and the
+equivalence check proves that no scan input then reaches the state of a
+register. The hold check of that path stays, and every other scan input
+keeps its ``clk_core`` budget of 40 and 400 ps. The specification, section
+15.4, gives the reason in full.
+
+The resets follow section 4, with the bounds scaled to the new periods. The
+constraints bound ``rst_core_n`` to its synchronizers by 909 ps and
+``rst_fab_n`` by 1,818 ps. The shortest reset stays 8 ``clk_fab`` cycles,
+14.5 ns on the grade.
+
+Test follows section 5. The grade has 16 chains, each kept to one tree.
+Chain 9 again begins with the phase detector's sampler, so it shifts in one
+cycle fewer than it holds flops. The chains of run ``grade2`` are listed
+below.
+
+======  ============  =======  ============
+Chains  Tree          Flops    Shift cycles
+======  ============  =======  ============
+0-8     ``clk_core``  886-887  886-887
+9       ``clk_core``  886-887  885-886
+10-15   ``clk_fab``   845-846  845-846
+======  ============  =======  ============
+
+Each chain's shift cycles equal its flop count, and chain 9 takes one less.
+The longest chain holds 887 flops, as in release 1.1, and the flush of
+every chain with ``0011`` and a single one measured these lengths
+(``make frm_1100-scan-flush``).
+
+11.3 Hand-off views
+-------------------
+
+``make frm_1100-views``, which ``make views`` runs after the views of
+releases 1.0 and 1.1, writes the views of section 9 for the grade into
+``build/frm_1100/views`` from the grade's routed database. They have the
+same names and limits, and ``make frm_1100-final`` builds that database
+from a clean checkout. The views are generated and never committed. The
+corner check passed on the grade's Liberty views with 2,574 delay tables,
+with at most 0.71 times the SS delay at FF.
+
+The grade's netlist is new from synthesis, so the chip must take its
+Liberty, netlist and parasitics together and never mix them with those of
+release 1.1. Its functional SDC has the grade's periods and carries the
+exception of section 11.2.
+
+11.4 Figures
+------------
+
+The figures of the grade that differ from those of revision 1.1 are listed
+below. Power and IR drop rest on the typical-only SRAM view of section 8,
+with the SRAM powers for the IR analysis scaled to 4.4 mW for each
+256 x 128 SRAM and 2.2 mW for the 256 x 64 SRAM, and are estimates (E).
+
+==================================  ================  ================
+Figure                              Revision 1.1      Grade
+==================================  ================  ================
+``clk_core`` period                 1.0 ns            0.909 ns
+``clk_fab`` period                  2.0 ns            1.818 ns
+Setup slack, func, SS               +23.0 ps          +43.9 ps
+Hold slack, FF                      +9.6 ps           +9.1 ps
+``clk_core`` insertion, SS          266.8 ps          263.9 ps
+``clk_fab`` insertion, SS           247.0 ps          246.2 ps
+``clk_core`` skew, SS               50.2 ps           49.5 ps
+``clk_fab`` skew, SS                23.5 ps           12.1 ps
+Crossing arrivals apart, SS         1.6 ps            8.7 ps
+Hold buffers                        344.2 um2, 3.43%  368.6 um2, 3.62%
+SLVT cells                          4.2%              4.9%
+Synthesized cells                   51,353            51,438
+Placed cells                        64,487            64,946
+Standard-cell area                  10,029 um2        10,173 um2
+EOP to commit                       7 cycles, 7 ns    7 cycles, 6.4 ns
+Power (E)                           97.5 mW           108.4 mW
+Static IR drop (E)                  0.55%             1.32%
+==================================  ================  ================

@@ -566,3 +566,74 @@ returns the flag as section 10.2 gives. During a fab reset no transfer is
 accepted (section 7.2), and a read in the first ``clk_fab`` cycle after it
 returns the flag with no wait states.
 
+11. The 1,100 MHz grade
+=======================
+
+The 1,100 MHz grade of the block runs ``clk_core`` at 1.1 GHz and
+``clk_fab`` at 550 MHz, with the same alignment of their rising edges.
+Everything seen at its ports and in its registers is that of revision 1.1.
+The ports, the register map, ``ID`` (``0x46524D02``) and every rule of
+sections 1 to 10 hold as they stand, so firmware cannot tell the grade from
+revision 1.1 by its ID. Every rule that counts cycles keeps its count, and
+``scan_clk`` stays at 100 MHz. The rates of section 5.3 keep their counts,
+eight blocks per ``clk_core`` cycle and sixteen segments per ``clk_fab``
+cycle, which is 563 Gb/s at each port against 512 Gb/s.
+
+11.1 Times
+----------
+
+The times that follow from those counts are shorter on the grade. The
+following table gives each time of this document for revision 1.1 and for
+the grade, from the count in the section named.
+
+===============================================  ===================  =============  ==============
+Time                                             Count                Revision 1.1   Grade
+===============================================  ===================  =============  ==============
+``clk_core`` period                              1 ``clk_core``       1.0 ns         0.909 ns
+``clk_fab`` period                               1 ``clk_fab``        2.0 ns         1.818 ns
+EOP word to commit, limit (section 4)            10 ``clk_core``      10 ns          9.09 ns
+EOP word to commit, exact (section 4)            6 or 7 ``clk_core``  6 or 7 ns      5.45 or 6.36 ns
+counter read, longest (section 6.1)              8 ``clk_fab``        16 ns          14.5 ns
+ERROR response (section 6.1)                     2 ``clk_fab``        4 ns           3.64 ns
+core reset taking effect (section 7.1)           2 ``clk_core``       2 ns           1.82 ns
+core reset at the register port, fabric reset    2 ``clk_fab``        4 ns           3.64 ns
+taking effect (sections 7.1 and 7.2)
+shortest reset (section 7.3)                     8 ``clk_fab``        16 ns          14.5 ns
+drop counted at a ``clk_fab`` edge to the first  1 ``clk_fab``        2 ns           1.82 ns
+``STATUS`` read that shows it (section 10.2)
+drop counted between ``clk_fab`` edges to that   3 ``clk_core``       3 ns           2.73 ns
+read
+EOP word of a packet removed for overflow to     8 or 9 ``clk_core``  8 or 9 ns      7.27 or 8.18 ns
+that read
+``CONTROL`` write to the first ``STATUS`` read   4 ``clk_fab``        8 ns           7.27 ns
+that shows the clear
+===============================================  ===================  =============  ==============
+
+11.2 Counter wraps
+------------------
+
+Under the same traffic a counter takes the same number of counts per
+``clk_core`` cycle, so on the grade it wraps after 1.0 / 1.1 of its time in
+revision 1.1. Firmware that reads a counter at a fixed interval to catch its
+wraps must use the grade's time. The following table gives the wrap times
+at the rates of section 8.2, and for the error counters at the packet rate
+of ``PKTS`` and at eight counts per cycle. The full input rate takes every
+block as data, 64 bytes per ``clk_core`` cycle.
+
+======================  ==========================================  =============  =========
+Counter                 Rate                                        Revision 1.1   Grade
+======================  ==========================================  =============  =========
+``PKTS``                back-to-back 64-byte packets, 8 in every 9  4.83 s         4.39 s
+                        ``clk_core`` cycles
+``ERRS``                back-to-back errored 64-byte packets        4.83 s         4.39 s
+``BYTES_LO``            full input rate, 64 GB/s on revision 1.1    67.1 ms        61.0 ms
+                        and 70.4 GB/s on the grade
+48-bit byte count       full input rate                             73.3 minutes   66.6 minutes
+``CRC_ERRORS``,         eight counts in every ``clk_core`` cycle,   537 ms         488 ms
+``PROTO_ERRORS``        one for each lane
+======================  ==========================================  =============  =========
+
+Each time is 2^32 or 2^48 counts divided by the count rate. For ``PKTS``
+on the grade this is 2^32 / (8/9 x 1.1 x 10^9 per s) = 4.39 s, so firmware
+that reads it every 4.5 s misses a wrap on the grade but not on revision
+1.1.

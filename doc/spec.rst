@@ -1071,3 +1071,292 @@ register out of reset. The netlist runs leave it out, since a flat netlist
 has no ``frm_stats``. All 16 edits fail a run, the two copies loaded in
 every cycle through that checker alone.
 
+15. Speed grade 1,100 MHz
+=========================
+
+Two of the bridge's four ports run from a faster PLL setting, so the block
+has a second grade at 1.1 GHz, the level ``frm_1100``. The grade is built
+again from RTL with the function of revision 1.1, which is the frozen RTL
+with the patch of section 14. It replaces release 1.1 in the chip without
+change: the ports, pin names, layers, positions and pin order, the outline
+of section 6.2 and the nine macros are those of release 1.1. The register
+map and the ``ID`` value ``0x46524D02`` are those of revision 1.1 too, so
+firmware cannot tell the grade from revision 1.1 by its ID. Releases 1.0
+and 1.1 stay as they are and keep their GDS digests. The grade's figures in
+this section come from run ``grade2``.
+
+15.1 Clocks and targets
+-----------------------
+
+The grade runs at the clock periods in the following table.
+
+============  ========  ==============================================  ==========================
+Clock         Period    Source                                          Setup / hold uncertainty
+============  ========  ==============================================  ==========================
+``clk_core``  0.909 ns  chip PLL, 1,100 MHz                             30 / 10 ps
+``clk_fab``   1.818 ns  same PLL, 550 MHz, 2:1, edges aligned at the    60 / 10 ps
+                        pins
+``scan_clk``  10 ns     tester pin, asynchronous                        100 / 10 ps
+============  ========  ==============================================  ==========================
+
+Every other target of the statement of work keeps its value. The port
+budgets keep their values in picoseconds (lanes 400 and 40 ps,
+``fab_ready`` 1,200 ps, output stream 800 ps and held 40 ps, AHB-Lite 1,000
+and 40 ps, shift 3,000 and 40 ps), because the neighbours' launch and
+capture times do not scale with this block's clock. Insertion delay, skew,
+the crossing registers, hold buffers, the SLVT share, layers, scan and IR
+drop keep their limits as well.
+
+The rates of section 2 keep their counts of 8 blocks per ``clk_core`` cycle
+and 16 segments per ``clk_fab`` cycle, which gives 8 x 64 bit x 1.1 GHz =
+563 Gb/s at each port. A full buffer drains in 256 ``clk_fab`` cycles,
+465 ns. EOP to commit stays within 10 ``clk_core`` cycles (9.09 ns) and
+follows the exact rule of section 3.3. The testbench measures 7 cycles,
+6.4 ns against 7 ns in release 1.1. For the IR analysis the SRAM powers
+scale with the frequency, to 4.4 mW for each 256 x 128 SRAM and 2.2 mW for
+the 256 x 64 SRAM.
+
+15.2 Budget and critical paths
+------------------------------
+
+At SS, 0.63 V and 100 C a ``clk_core`` stage has 909 ps less 30 ps of
+uncertainty and 5% of derate, about 840 ps for clock-to-output, logic and
+setup, against about 900 ps at 1.0 GHz. The half-cycle paths of
+``frm_phase`` get 454 ps. The derated SRAM clock-to-output of 240 ps
+(section 9) does not scale, so it takes a larger share of the stage.
+
+The paths expected to lose most are listed in the following table with
+their slack on the placed layout at SS. The layout was timed with ideal
+clocks, scan flops, clock gates, the 5% derates and the uncertainties
+(``make worst-endpoints``).
+
+==========================================  ===============================  ==================================
+Path                                        Expected                         Placed layout
+==========================================  ===============================  ==================================
+scan input of the phase sampler, the one    lane budget into a half cycle,   setup check removed (section
+falling-edge flop                           about -23 ps, against +23.0 ps   15.4), -34.9 ps at SS on the
+                                            in release 1.1, its worst path   routed layout without it
+``fab_ready`` into the load enables of      558 ps after the 1,200 ps        +101.1 ps
+about 1,100 output register bits            budget and 60 ps uncertainty,
+                                            against 740 ps at 500 MHz
+each slice's write-offset copy into its     updated in every cycle           +66.5 to +77.2 ps on the slice
+130 mux selects                                                              write data from the broadcast
+                                                                             rebase
+SRAM read data into the read capture        240 ps of the stage              not among the 20 worst endpoints,
+                                                                             which reach +80.4 ps
+CRC-24 over 512 bits                        the whole stage of about         +46.1 to +74.1 ps on the span
+                                            840 ps                           checks
+==========================================  ===============================  ==================================
+
+The worst endpoint of the placed layout is one that the table does not
+name, the packer's full flag from the compaction count, at +43.4 ps. The
+statistics counters follow from +65.0 ps, and the total negative slack is
+0. After routing, the sign-off setup slack at SS is +43.9 ps, on a path
+between the statistics counters, and ``fab_ready`` into the gearbox is the
+worst path at TT and FF.
+
+15.3 Closure
+------------
+
+Closure is by physical means first. Synthesis runs at the new periods with
+the synthesis settings of release 1.0, the SLVT share is spent on the paths
+that need it, and sizing and placement by the data flow follow. Useful skew
+stays within the 80 ps skew limit. The RTL may change only where a placed
+report shows a path that threshold choice and sizing cannot close, and only
+by retiming, register duplication or precomputation that keeps the cycle
+behaviour of every port. Such a change would be the grade's own patch,
+applied after those of revision 1.1 to the copy of the sources, so that the
+frozen RTL and the revision 1.1 patch stay as they are. A change of latency
+would change this specification and is outside the grade. ``frm_phase``,
+the crossing registers and their enables are never retimed or
+precomputed, and a copy of a phase enable must be loaded from the same
+retimed sampler.
+
+No such change was needed. The flow of release 1.0 ran unchanged on the
+grade's sources, synthesis gave 4.7% SLVT cells and the routed block holds
+4.9%, and the clock trees use no useful skew. The grade therefore has no
+RTL patch of its own, and the table of section 13 is unchanged.
+
+15.4 Scan input of the phase sampler
+------------------------------------
+
+The phase sampler (``u_phase.toggle_sample``) is the one falling-edge flop,
+and it heads scan chain 9 as in release 1.0. It must stay at the head of its
+chain. Stitched after a rising-edge flop of the same tree, it would take
+that flop's new bit at the falling edge of the same shift cycle, so both
+would hold one bit, the chain would unload in one cycle fewer and the other
+flop's captured response would be lost.
+
+In ``func`` the scan flops still check their scan inputs, and the lane
+budget of 400 ps takes most of the sampler's half cycle of 454 ps. Timed
+without an exception on the routed layout, that path misses by 34.9 ps at
+SS and is the only endpoint below zero. ``scan_en`` is held at 0 in ``func``, so no scan
+input reaches the state of a register there. The functional constraints
+therefore remove the setup check from the scan inputs into the falling-edge
+register alone (``set_false_path -setup``). They find that register by
+query as the only register on the falling ``clk_core`` edge, and stop with
+an error unless there is exactly one. The hold check stays, and the other
+chain heads keep the lane budget.
+
+The written reason is a proof. The equivalence check proves the netlist
+with ``scan_en`` at 0 equal to the RTL, which reads no scan input, and the
+sign-off command's equivalence and RTL checks compare with ``scan_en`` at 0
+as well. The first constraints of the grade removed the setup check from
+every scan input. In run ``grade1`` the sign-off check of constrained paths
+then failed, because the scan inputs at the heads of the ``clk_fab`` chains,
+which are timed on ``clk_core``, had no bound left across the clocks. With
+the exception narrowed to the sampler, that check passes in run
+``grade2``.
+
+15.5 Multicycle hold
+--------------------
+
+The one-cycle multicycle hold of section 5.2 selects the crossing registers
+through the phase enable. Every register named ``core_phase`` counts as a
+copy of that enable, the original in ``frm_phase`` and any copy loaded from
+the same retimed sampler. The query takes the registers named
+``xfer_core_`` or ``xfer_fab_`` that the output of some copy reaches. A
+register of those names that no copy reaches stops the constraints with an
+error, since it could load on any edge. The hold report gives the count of
+registers that the exception selects at each corner, and that count must
+equal the netlist's count of crossing flops. In run ``grade2`` the query
+selected 1,295 registers at SS, TT and FF, the netlist's 1,295 crossing
+flops, and hold repair placed no buffer on a crossing.
+
+15.6 Testbench period
+---------------------
+
+The testbench of revision 1.1 is locked, and the grade passes it
+unchanged. It makes its clocks with a time precision of 1 ps and counts
+``clk_core`` edges from the simulation time and its ``+period_ns``. At
+0.909 ns the half period of 454.5 ps is rounded, so the edge count drifts
+by one edge in about 900 cycles. In run ``grade1`` the two runs that place
+drops and resets on exact edges, ``overflow`` and ``core_reset``, failed
+for that reason after about 15,000 cycles. The design was not at fault.
+
+The grade's design file therefore gives the testbench a ``clk_core`` period
+of 0.908 ns, and ``clk_fab`` is made at half that rate from the same edges,
+1.816 ns. This is the nearest period under the target whose half is a
+whole picosecond, and it lies within the 1% of the period that the sign-off
+command allows. The timing targets stay 0.909 and 1.818 ns. At 0.908 ns all
+12 runs pass. The grade's own phase runs (section 15.8) use exactly
+0.909 ns with a time precision of 1 fs.
+
+15.7 Area
+---------
+
+The outline is inherited from release 1.1 for pin compatibility, and the
+starting utilization must stay at 50% within the one point that the
+floorplan check allows. The 8,031.0 um2 of synthesized cells of release 1.0
+fill 50.15% of the core with the macros, so the 0.85 point left, about
+340 um2 of the 39,819 um2 core, lets synthesis grow by about 4%. ASAP7's
+threshold variants share one footprint, so a threshold swap costs no area.
+The grade keeps the synthesis settings of release 1.0, leaves sizing and
+buffering to layout, and duplicates a register only where a report names
+it. The following table compares the grade's synthesis with that of
+release 1.0.
+
+=====================  ===========  =========
+Figure                 Release 1.0  Grade
+=====================  ===========  =========
+Synthesized cells           51,090     51,438
+Flip-flops                  13,938     13,943
+Area (um2)                 8,031.0    8,078.5
+Starting utilization        50.15%      50.3%
+=====================  ===========  =========
+
+Synthesis grew by 47.5 um2, 0.6%. The five extra flops are the registers
+of revision 1.1. Placement gave 59,450 cells at 54.4% utilization, and the
+routed block holds 64,946 cells and 10,173.40 um2 of standard cells, of
+which hold buffers take 368.61 um2 (3.62%).
+
+15.8 Checks
+-----------
+
+The grade runs the checks of release 1.0 on its final layout and
+sources, and adds checks for its own hazards. Each new check has a bad case
+that must fail, and the bad cases of the older checks run with release
+1.0. The following table lists the checks with their results in run
+``grade2``.
+
+==============================================  ==================================  ==========================================
+Check                                           Make target                         Result
+==============================================  ==================================  ==========================================
+four-state reset simulation at 0.909 ns         ``frm_1100-reset-xcheck``           pass
+scan shift simulation                           ``frm_1100-scan-sim``               pass, 16 chains
+stitched order, no falling-edge flop after a    ``frm_1100-scan-order``,            pass, the sampler heads chain 9
+rising-edge one                                 ``frm_1100-scan-order-bad``
+flush of every chain with 0011 and a single     ``frm_1100-scan-flush``,            lengths equal to the flop counts, one
+one, measured length against the flop count     ``frm_1100-scan-flush-bad``         less on chain 9
+clock insertion, skew and crossing arrivals     ``frm_1100-clock-measure``          ``clk_core`` 263.9 ps and 49.5 ps,
+                                                                                    ``clk_fab`` 246.2 ps and 12.1 ps,
+                                                                                    crossing 8.7 ps apart (SS)
+hold buffers by class at SS, TT and FF, with    ``frm_1100-hold-report``,           368.61 um2, 3.62%, crossing 0 um2,
+the exception's register count                  ``frm_1100-hold-count-bad``         1,295 registers at each corner
+cells, SLVT, outline, utilization, chains       ``frm_1100-cell-targets``           SLVT 4.9%, start 50.3%, longest chain 887
+floorplan                                       ``frm_1100-check-floorplan``        pass
+pins and outline of the abstract against        ``frm_1100-lef-compare``,           equal, 8 of 8 items
+release 1.1                                     ``frm_1100-lef-compare-bad``
+phase runs                                      ``frm_1100-phase-runs``,            pass
+                                                ``frm_1100-phase-runs-bad``
+equivalence                                     ``frm_1100-equiv``                  pass
+hand-off views and their corner check           ``frm_1100-layout-views``           pass, 2,574 delay tables, FF at most
+                                                                                    0.71 times SS
+==============================================  ==================================  ==========================================
+
+The phase runs release the core reset ten times, at five offsets in each
+half of the ``clk_fab`` period, and the fab reset alone once. A checker
+watches every listed copy of the phase enable and the load of every
+crossing register. The bad case, a phase enable that toggles itself from
+its reset value, must fail after the five resets of one half and only
+those.
+
+The sign-off command passed every check in run ``grade2`` but mutants.
+The testbench passed 16 of 16 items, and the frozen check found the ports,
+pins, pin order and outline equal to those of the routed release 1.1. DRC,
+LVS, equivalence, the RTL, gate-level and coverage checks, crossings, the
+electrical checks and static IR drop passed too. The slack in ps is given
+in the following table.
+
+=====  ========  ========  ========  ========  ========  ========
+Slack  func SS   func TT   func FF   shift SS  shift TT  shift FF
+=====  ========  ========  ========  ========  ========  ========
+Setup  +43.9     +223.5    +289.4    +836.2    +886.2    +914.0
+Hold   +25.7     +19.1     +9.1      +13.8     +19.1     +9.1
+=====  ========  ========  ========  ========  ========  ========
+
+The mutant draw catches 25 of 30 against a bar of 26, with the five
+survivors of revision 1.1 (3, 9, 12, 24 and 27). The project's property
+checks, run again on the grade's copy of the sources (``make
+frm_1100-slice-proof`` and ``make frm_1100-mutant-proof``), prove that each
+changes no output. The command's own proofs do not decide them, so the item
+stands in ``signoff/pending`` as an item of the sign-off command, and the
+grade is not signed off.
+
+15.9 Build and sign-off
+-----------------------
+
+The grade is built in its own folder, ``build/frm_1100``, by the following
+make targets.
+
+================================  ==============================================================
+Target                            Action
+================================  ==============================================================
+``make frm_1100-source``          copies the sources into ``build/frm_1100/src``, applies the
+                                  patches of revision 1.1 and writes the grade's design file
+                                  with its periods and constraints
+``make frm_1100-final``           runs the flow of release 1.0 on that copy, to GDS
+``make signoff-frm_1100``         runs the sign-off command with ``signoff/frm_1100.toml``
+                                  and the locked ``signoff/frm_1100.limits.toml``, then the
+                                  checks of section 15.8
+``make frm_1100-views``           writes the hand-off views into ``build/frm_1100/views``
+``make signoff``                  builds and signs off release 1.0, revision 1.1 and the
+                                  grade, with the survivor proofs of 1.0 and of the grade
+``make views``                    writes the hand-off views of all three
+================================  ==============================================================
+
+The functional constraints are ``constraints/frm_1100_func.sdc``. Shift
+mode keeps ``constraints/frm_shift.sdc`` of release 1.0, since
+``scan_clk`` is unchanged. CI (``make test``) runs the grade's function
+checks, its placement, equivalence, placed floorplan check and early
+sign-off, and its phase runs with their bad case.
