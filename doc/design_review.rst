@@ -425,8 +425,9 @@ offset, uncertainty and OCV, the SRAM's minimum period of 157 ps in the
 kit's view and the commit budget of 9 cycles, 8.2 ns, were found sound as
 well.
 
-Every covering check above passed in run ``grade2``, in which the
-sign-off command passed every check but mutants. The grade's mutant draw catches 25
+Every covering check above passed in run ``grade2``, and again in the
+release run ``rel12`` from a clean checkout, in which the sign-off
+command passed every check but mutants. The grade's mutant draw catches 25
 of 30, with the five survivors of section 3 (3, 9, 12, 24 and 27) in the
 same places. The property checks of section 3 prove them again on the
 grade's copy of the sources (``make frm_1100-slice-proof`` and ``make

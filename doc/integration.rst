@@ -295,7 +295,7 @@ ports, pins, pin order and outline equal to those of the routed release
 the grade's abstract equal to those of release 1.1's abstract. The
 interface specification, section 11, gives the times that differ at the
 ports. The grade's figures in this section come from its sign-off run
-``grade2``, and those of revision
+``grade2``, repeated by the release run ``rel12``, and those of revision
 1.1 from run ``rel11``.
 
 11.1 Clocks

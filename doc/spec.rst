@@ -1083,7 +1083,8 @@ of section 6.2 and the nine macros are those of release 1.1. The register
 map and the ``ID`` value ``0x46524D02`` are those of revision 1.1 too, so
 firmware cannot tell the grade from revision 1.1 by its ID. Releases 1.0
 and 1.1 stay as they are and keep their GDS digests. The grade's figures in
-this section come from run ``grade2``.
+this section come from run ``grade2``, and the release run ``rel12``
+gave every one of them again.
 
 15.1 Clocks and targets
 -----------------------
