@@ -197,7 +197,8 @@ CELL_MODELS      = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
                    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
                    asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 SCAN_SOURCES     = $(CELL_MODELS) $(FRM_ROOT)/rtl/model/fakeram_256x128.sv $(FRM_ROOT)/rtl/model/fakeram_256x64.sv \
-                   $(FRM_ROOT)/tests/scan/frm_scan_cells.sv $(FRM_ROOT)/tests/scan/frm_scan_tb.sv
+                   $(FRM_ROOT)/tests/scan/frm_scan_cells.sv $(FRM_ROOT)/tests/scan/frm_scan_harness.sv \
+                   $(FRM_ROOT)/tests/scan/frm_scan_tb.sv
 SCAN_CUT         = $(VERIFY_CASES)/scan_sim_bad/cut.sed
 
 # Folder and extra netlist edit: the chain table from the layout's own
