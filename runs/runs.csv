@@ -34,3 +34,4 @@ gp1,fe90e07,place,8,59450,13943,9714,54.4,43.5,0,,,,"1,100 MHz grade, first plac
 grade1,fe90e07,signoff,8,,13943,10166,,40.9,0,8.8,4,0,"1,100 MHz grade, first route and sign-off: bench, gatesim, coverage and mutants fail on the testbench's edge count at 0.909 ns; constrained fails on the clk_fab chain heads' scan inputs"
 grade2,8e7bc02,signoff,8,64946,13943,10173,,43.9,0,9.1,4,0,"1,100 MHz grade with the testbench at 0.908 ns and the scan exception on the sampler alone: open on mutants alone (25 of 30); every own check passes"
 rel12,ddde32e,release,8,64946,13943,10173,,43.9,0,9.1,4,0,"clean checkout: make signoff open on mutants alone for 1.0, 1.1 and the 1,100 MHz grade (25 of 30 each) with every own check and survivor proof; views pass; models pass once the Murphi verifier was installed; signoff --release on the grade fails on mutants alone; GDS digests of 1.0 and 1.1 as release 1.1; CI 1149 s; release 1.2"
+harness1,6adf7b8,function checks,8,,,,,,,,,,"scan benches on one shift-mode harness: on the layouts of rel12, scan-sim and its bad case (1.0), the shift simulation of 1.1 and of the grade, and the grade's flush with its bad cases give the results of rel12 (492 s)"
