@@ -80,6 +80,7 @@ GRADE_REPORTS    = $(GRADE_BUILD_DIR)/reports/asap7/frm/base
 # register count in the hold report. The new checks follow: stitched
 # order, flush of every chain, pins and outline against release 1.1, the
 # phase enable after resets that end in either half of the clk_fab period,
+# the registers named as phase enable copies against the checker's list,
 # and the survivor proofs on the grade's sources. The bad cases of the
 # checks of release 1.0 judge the checks and run there.
 GRADE_CHECK_MAKE = $(GRADE_MAKE) \
@@ -94,7 +95,8 @@ GRADE_CHECK_MAKE = $(GRADE_MAKE) \
 
 GRADE_CHECKS     = reset-xcheck scan-sim scan-order scan-order-bad scan-flush scan-flush-bad \
                    clock-measure hold-report hold-count-bad cell-targets check-floorplan \
-                   layout-views lef-compare lef-compare-bad phase-runs phase-runs-bad equiv
+                   layout-views lef-compare lef-compare-bad phase-runs phase-runs-bad \
+                   phase-copies phase-copies-bad equiv
 GRADE_CHECK_STEPS = $(addprefix $(GRADE_NAME)-,$(GRADE_CHECKS))
 
 .PHONY: $(GRADE_CHECK_STEPS)

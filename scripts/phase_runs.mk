@@ -60,3 +60,62 @@ phase-runs-bad:
 	@tail -1 $(PHASE_DIR)/bad/simulation.log | grep -q -E "after ([1-9][0-9]* of [0-9]+ .* and 0 of|0 of [0-9]+ .* and [1-9][0-9]* of)" \
 	    || { echo "missed: the failures do not follow the resets of one half alone"; exit 1; }
 	@echo "bad phase case failed as expected"
+
+# ---------------------------------------------------------------------------
+# Enable copies in the checker's list
+# ---------------------------------------------------------------------------
+
+PHASE_CHECKER    = $(FRM_ROOT)/tests/phase/frm_phase_checker.sv
+PHASE_COPIES_DIR = $(PHASE_DIR)/copies
+PHASE_COPIES_BAD = $(FRM_ROOT)/tests/cases/phase_copies_bad
+
+# Folder, RTL file list and checker file
+phase_copies     = $(PYTHON) $(FRM_ROOT)/scripts/phase_copies.py --rtl-list $(2) --models $(PHASE_MODELS) --checker $(3) --work $(1)
+
+.PHONY: phase-copies phase-copies-bad
+
+phase-copies:
+	@mkdir -p $(PHASE_COPIES_DIR)/rtl
+	set -o pipefail; $(call phase_copies,$(PHASE_COPIES_DIR)/rtl,$(PHASE_RTL_LIST),$(PHASE_CHECKER)) | tee $(PHASE_COPIES_DIR)/rtl/copies.txt
+
+# The bad RTL copy has a second enable register in frm_phase. The check
+# must name it while the checker lists the original alone, and name the
+# original once a checker copy lists the new register in its place. A
+# checker copy that lists both must pass, so that these failures come from
+# the list alone. A listed name that the RTL lacks must also fail.
+PHASE_COPIES_RUN = $(PHASE_COPIES_DIR)/bad
+
+phase-copies-bad:
+	rm -rf $(PHASE_COPIES_RUN) && mkdir -p $(PHASE_COPIES_RUN)/rtl
+	@listed=$$(grep -v "^//" $(PHASE_RTL_LIST) | grep -v "^ *$$"); \
+	    [ -n "$$listed" ] || { echo "FAIL $(PHASE_RTL_LIST) lists no file"; exit 1; }; \
+	    for file in $$listed; do \
+	        sed -f $(PHASE_COPIES_BAD)/frm_phase.sed $$file > $(PHASE_COPIES_RUN)/rtl/$$(basename $$file) || exit 1; \
+	        echo $(abspath $(PHASE_COPIES_RUN))/rtl/$$(basename $$file); \
+	    done > $(PHASE_COPIES_RUN)/rtl/files.f
+	@! cmp -s $(PHASE_COPIES_RUN)/rtl/frm_phase.sv $(filter %/frm_phase.sv,$(shell grep -v "^//" $(PHASE_RTL_LIST))) \
+	    || { echo "missed: the RTL edit changed nothing"; exit 1; }
+	sed -f $(PHASE_COPIES_BAD)/checker_listed.sed $(PHASE_CHECKER) > $(PHASE_COPIES_RUN)/listed.sv
+	sed -f $(PHASE_COPIES_BAD)/checker_removed.sed $(PHASE_COPIES_RUN)/listed.sv > $(PHASE_COPIES_RUN)/removed.sv
+	@! cmp -s $(PHASE_COPIES_RUN)/listed.sv $(PHASE_CHECKER) && ! cmp -s $(PHASE_COPIES_RUN)/removed.sv $(PHASE_COPIES_RUN)/listed.sv \
+	    || { echo "missed: a checker edit changed nothing"; exit 1; }
+
+	! $(call phase_copies,$(PHASE_COPIES_RUN)/unlisted,$(PHASE_COPIES_RUN)/rtl/files.f,$(PHASE_CHECKER)) > $(PHASE_COPIES_RUN)/unlisted.txt
+	@cat $(PHASE_COPIES_RUN)/unlisted.txt
+	@grep -q "^FAIL phase/copies: the register u_phase\.core_phase_west is missing from the checker's list$$" $(PHASE_COPIES_RUN)/unlisted.txt \
+	    || { echo "missed: the new register is not named"; exit 1; }
+
+	$(call phase_copies,$(PHASE_COPIES_RUN)/listed,$(PHASE_COPIES_RUN)/rtl/files.f,$(PHASE_COPIES_RUN)/listed.sv) > $(PHASE_COPIES_RUN)/listed.txt \
+	    || { cat $(PHASE_COPIES_RUN)/listed.txt; echo "missed: the list of both copies failed"; exit 1; }
+	@cat $(PHASE_COPIES_RUN)/listed.txt
+
+	! $(call phase_copies,$(PHASE_COPIES_RUN)/removed,$(PHASE_COPIES_RUN)/rtl/files.f,$(PHASE_COPIES_RUN)/removed.sv) > $(PHASE_COPIES_RUN)/removed.txt
+	@cat $(PHASE_COPIES_RUN)/removed.txt
+	@grep -q "^FAIL phase/copies: the register u_phase\.core_phase is missing from the checker's list$$" $(PHASE_COPIES_RUN)/removed.txt \
+	    || { echo "missed: the removed register is not named"; exit 1; }
+
+	! $(call phase_copies,$(PHASE_COPIES_RUN)/absent,$(PHASE_RTL_LIST),$(PHASE_COPIES_RUN)/listed.sv) > $(PHASE_COPIES_RUN)/absent.txt
+	@cat $(PHASE_COPIES_RUN)/absent.txt
+	@grep -q "^FAIL phase/copies: .*core_phase_west" $(PHASE_COPIES_RUN)/absent.txt \
+	    || { echo "missed: the listed name without a register is not named"; exit 1; }
+	@echo "bad phase copies cases failed as expected"
