@@ -24,6 +24,13 @@ foreach corner $corners {
 }
 read_db $input_db
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Partial blockages guide placement alone, and the routed layout keeps none.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 set scenes {}

@@ -13,6 +13,7 @@ SHIFT_SDC     ?= constraints/frm_shift.sdc
 SDC_HELPERS   ?= /opt/signoff
 STAT_CHANNELS ?= 8
 NUM_CORES     ?= 4
+FLOW_CONFIG   ?= $(FRM_ROOT)/flow/config.mk
 
 BUILD_DIR     := $(abspath $(BUILD))
 SYNTH_DIR      = $(BUILD_DIR)/synth
@@ -21,10 +22,10 @@ RESULTS        = $(BUILD_DIR)/results/asap7/frm/base
 REPORTS        = $(BUILD_DIR)/reports/asap7/frm/base
 NETLIST        = $(SYNTH_DIR)/frm_top.v
 
-FLOW_SETTINGS  = $(FRM_ROOT)/flow/config.mk $(FRM_ROOT)/tools/flow.mk \
+FLOW_SETTINGS  = $(sort $(FRM_ROOT)/flow/config.mk $(FLOW_CONFIG)) $(FRM_ROOT)/tools/flow.mk \
                  $(FRM_ROOT)/flow/dont_use.tcl $(FRM_ROOT)/flow/supply_check.tcl
 FLOOR_SCRIPTS  = $(addprefix $(FRM_ROOT)/flow/,floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl floorplan_done.tcl)
-PLACE_SCRIPTS  = $(addprefix $(FRM_ROOT)/flow/,scan_stitch.tcl place_done.tcl)
+PLACE_SCRIPTS  = $(addprefix $(FRM_ROOT)/flow/,scan_stitch.tcl place_done.tcl) $(PLACE_EXTRA_SCRIPTS)
 CTS_SETTINGS   = $(FLOW_SETTINGS) $(FRM_ROOT)/flow/config_cts.mk
 CTS_SCRIPTS    = $(addprefix $(FRM_ROOT)/flow/,cts_prepare.tcl cts_done.tcl repair.tcl timing_report.tcl)
 ROUTE_SETTINGS = $(FLOW_SETTINGS) $(FRM_ROOT)/flow/config_route.mk
@@ -33,7 +34,7 @@ RTL_LISTED     = $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^[[:space:]]*[-+]/d
 RTL_SOURCES    = $(foreach file,$(RTL_LISTED),$(or $(wildcard $(file)),$(dir $(RTL_FILE_LIST))$(file)))
 
 ORFS_MAKE      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=$(FRM_ROOT)/flow/config.mk \
+                 DESIGN_CONFIG=$(FLOW_CONFIG) \
                  WORK_HOME=$(BUILD_DIR) \
                  FRM_ROOT=$(FRM_ROOT) \
                  FRM_NETLIST=$(NETLIST) \

@@ -2,9 +2,6 @@
 # grt_prepare.tcl    Routing capacity over the SRAM row
 # ---------------------------------------------------------------------------
 
-# Over the SRAM row M2 and M4 are blocked, so horizontal wires to the
-# channels take M6 alone, and the global routes overflowed there against
-# the platform's 25% derate. In run grt1 the detailed router met no
-# violation on M6 at 15%, and the last overflows over the west SRAMs
-# cleared at 10%.
-set_global_routing_layer_adjustment M6 0.10
+# M6 is the only horizontal layer over the SRAM row, and its derate is
+# set with the route settings.
+set_global_routing_layer_adjustment M6 $::env(M6_ROUTING_ADJUSTMENT)

@@ -133,7 +133,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
         [expr {4 * $pair + 2}] [expr {4 * $pair + 3}]]]
 }
 
-# On an outline under about 276 um the pins of two pairs lie closer than a
+# On an outline under about 306 um the pins of two pairs lie closer than a
 # pair is wide. The pairs then stand back to back, 1 um apart, centered on
 # their pins.
 set pair_width [expr {2 * $width + $channel + round(1.0 * $dbu)}]
@@ -212,6 +212,21 @@ set row_east [[$sram(7) getBBox] xMax]
 set blockage [odb::dbBlockage_create $block [expr {$row_west - $halo}] [[$sram(0) getBBox] yMax] \
     [expr {$row_east + $halo}] [$core yMax]]
 $blockage setSoft
+
+# A layout may cap the cell density in the upper half of each channel,
+# where the SRAMs' control and upper write-data pins are, to leave the
+# vertical tracks there to the nets that reach them.
+if {[info exists ::env(CHANNEL_TOP_DENSITY)]} {
+    for {set pair 0} {$pair < 4} {incr pair} {
+        set west_box [$sram([expr {2 * $pair}]) getBBox]
+        set east_box [$sram([expr {2 * $pair + 1}]) getBBox]
+        set middle_y [expr {([$west_box yMin] + [$west_box yMax]) / 2}]
+        set blockage [odb::dbBlockage_create $block [$west_box xMax] $middle_y \
+            [$east_box xMin] [$west_box yMax]]
+        $blockage setSoft
+        $blockage setMaxDensity $::env(CHANNEL_TOP_DENSITY)
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Macro check

@@ -18,6 +18,12 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # The timing-driven placement that comes next starts afresh.
 global_placement -density $::env(PLACE_DENSITY) -overflow 0.2
 
+# A layout with spare cells places their clusters on this placement, so
+# that the spare flops join the chains below.
+if {[info exists ::env(SPARE_CELLS_TCL)]} {
+    source $::env(SPARE_CELLS_TCL)
+}
+
 # ---------------------------------------------------------------------------
 # Scan flops by clock tree
 # ---------------------------------------------------------------------------
