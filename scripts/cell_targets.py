@@ -80,7 +80,7 @@ def cell_area(names, masters):
     return sum(masters[master].area for master in names if not masters[master].is_physical)
 
 
-def check_utilization(report, layout, masters, synthesized):
+def check_utilization(report, layout, masters, synthesized, target=UTILIZATION_START):
     x1, y1, x2, y2 = layout.core()
     core = (x2 - x1) * (y2 - y1)
     placed = cell_area(layout.cells.values(), masters)
@@ -93,9 +93,9 @@ def check_utilization(report, layout, masters, synthesized):
         return
     start = cell_area((master for master, _ in synthesized.instances.values()), masters)
     share = start / core
-    report.item("utilization/start", abs(share - UTILIZATION_START) <= UTILIZATION_SLACK,
+    report.item("utilization/start", abs(share - target) <= UTILIZATION_SLACK,
                 f"synthesized cells and macros, {start:.0f} um2, fill {100 * share:.1f}% of the core "
-                f"({100 * UTILIZATION_START:g}% within {100 * UTILIZATION_SLACK:g} points)")
+                f"({100 * target:g}% within {100 * UTILIZATION_SLACK:g} points)")
 
 
 # ---------------------------------------------------------------------------
@@ -150,6 +150,8 @@ def main():
     parser.add_argument("--synth", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--chains", required=True, help="the flow's scan chain report")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's cell and SRAM LEFs)")
+    parser.add_argument("--utilization", type=float, default=100 * UTILIZATION_START,
+                        help=f"starting utilization in percent (default {100 * UTILIZATION_START:g})")
     options = parser.parse_args()
 
     report = Report()
@@ -159,7 +161,7 @@ def main():
         check_flavours(report, layout, masters)
         check_outline(report, layout)
         synthesized = read_netlist(options.synth) if options.synth else None
-        check_utilization(report, layout, masters, synthesized)
+        check_utilization(report, layout, masters, synthesized, options.utilization / 100)
         netlist = read_netlist(options.netlist)
         missing = [name for name in netlist.instances if name not in layout.cells]
         report.item("netlist/matches_layout", not missing,

@@ -280,7 +280,7 @@ def netlist_area(path, masters):
     return area
 
 
-def check_utilization(report, layout, masters, settings, netlist=None):
+def check_utilization(report, layout, masters, settings, netlist=None, target=UTILIZATION_PCT):
     fixed = settings.get("CORE_AREA", "").split()
     x1, y1, x2, y2 = core_box(layout)
     if fixed:
@@ -288,13 +288,13 @@ def check_utilization(report, layout, masters, settings, netlist=None):
         area = netlist_area(netlist, masters)
         share = 100 * area / ((want[2] - want[0]) * (want[3] - want[1]))
         matches = all(abs(a - b) <= 0.3 for a, b in zip(want, (x1, y1, x2, y2)))
-        report.item("utilization/setting", matches and abs(share - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+        report.item("utilization/setting", matches and abs(share - target) <= UTILIZATION_TOLERANCE,
                     f"CORE_AREA = {' '.join(fixed)}, rows {'match' if matches else 'differ'}; "
-                    f"synthesized cells and macros {area:.0f} um2, {share:.1f}% of it (target {UTILIZATION_PCT})")
+                    f"synthesized cells and macros {area:.0f} um2, {share:.1f}% of it (target {target:g})")
     else:
         value = settings.get("CORE_UTILIZATION")
-        report.item("utilization/setting", value is not None and float(value) == UTILIZATION_PCT,
-                    f"CORE_UTILIZATION = {value} (target {UTILIZATION_PCT})")
+        report.item("utilization/setting", value is not None and float(value) == target,
+                    f"CORE_UTILIZATION = {value} (target {target:g})")
 
     x1, y1, x2, y2 = core_box(layout)
     ratio = (x2 - x1) / (y2 - y1)
@@ -642,21 +642,26 @@ def check_layers(report, layout, settings):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
-    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--config", required=True, action="append",
+                        help="the flow's config.mk, and after it any file whose settings replace its own")
     parser.add_argument("--netlist", help="the synthesized netlist, whose area a fixed outline must suit")
     parser.add_argument("--chains", help="the flow's scan chain report, held to the chains traced in the DEF")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's)")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT,
+                        help=f"starting utilization in percent (default {UTILIZATION_PCT})")
     options = parser.parse_args()
 
     report = Report()
     try:
-        settings = read_config(options.config)
+        settings = {}
+        for path in options.config:
+            settings.update(read_config(path))
         masters = read_lefs(options.lef or [os.path.join(PLATFORM, lef) for lef in LEFS])
         layout = read_def(options.def_file)
         unknown = sorted({cell[0] for cell in layout["cells"].values()} - masters.keys())
         if unknown:
             raise Unreadable(f"masters with no LEF: {', '.join(unknown[:5])}")
-        check_utilization(report, layout, masters, settings, options.netlist)
+        check_utilization(report, layout, masters, settings, options.netlist, options.utilization)
         check_keepouts(report, layout, masters, settings)
         check_pins(report, layout)
         check_macros(report, layout, masters)

@@ -2,15 +2,18 @@
 # floorplan.mk    Floorplan and scan target checks
 # ---------------------------------------------------------------------------
 
-PYTHON           ?= python3
-FLOORPLAN_DEF    ?= build/frm/results/asap7/frm/base/3_place.def
-FLOORPLAN_CHAINS ?= build/frm/reports/asap7/frm/base/scan_chains.txt
-FLOORPLAN_BAD    := tests/cases/floorplan_bad
+PYTHON                ?= python3
+FLOORPLAN_DEF         ?= build/frm/results/asap7/frm/base/3_place.def
+FLOORPLAN_CHAINS      ?= build/frm/reports/asap7/frm/base/scan_chains.txt
+FLOORPLAN_CONFIGS ?= flow/config.mk
+FLOORPLAN_UTILIZATION ?= 50
+FLOORPLAN_BAD         := tests/cases/floorplan_bad
 
 .PHONY: check-floorplan check-floorplan-bad
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --config flow/config.mk --netlist $(NETLIST) --chains $(FLOORPLAN_CHAINS)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) $(addprefix --config ,$(FLOORPLAN_CONFIGS)) \
+	    --utilization $(FLOORPLAN_UTILIZATION) --netlist $(NETLIST) --chains $(FLOORPLAN_CHAINS)
 
 # The bad case must fail, and on the items that it breaks.
 check-floorplan-bad:

@@ -51,10 +51,34 @@ if {[catch {
     set crossing_slack [get_property $crossing_worst slack]
 
     # Registers that the constraints' multicycle hold selects, where they
-    # count them
+    # count them. Otherwise the count comes from the exceptions as the
+    # timer holds them, written out as constraints: every register named by
+    # a multicycle hold.
     set exception_registers none
     if {[info exists ::crossing_exception_registers]} {
         set exception_registers $::crossing_exception_registers
+    } elseif {$mode eq "func"} {
+        set written [file rootname $::env(CHECK_REPORT)]_constraints.sdc
+        write_sdc -no_timestamp $written
+        set handle [open $written]
+        set registers [dict create]
+        foreach line [split [string map [list "\\\n" " "] [read $handle]] "\n"] {
+            if {![string match "set_multicycle_path -hold *" $line]} {
+                continue
+            }
+            foreach {match names} [regexp -all -inline {get_cells \{([^\}]*)\}} $line] {
+                foreach name $names {
+                    dict set registers $name 1
+                }
+            }
+            foreach {match names} [regexp -all -inline {get_pins \{([^\}]*)\}} $line] {
+                foreach name $names {
+                    dict set registers [file dirname $name] 1
+                }
+            }
+        }
+        close $handle
+        set exception_registers [dict size $registers]
     }
     set crossing_start [get_full_name [get_property $crossing_worst startpoint]]
     set crossing_end   [get_full_name [get_property $crossing_worst endpoint]]

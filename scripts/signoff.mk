@@ -152,6 +152,27 @@ hold-count-bad:
 	    hold/exception_registers/func/TT hold/exception_registers/func/FF)
 	@echo "bad exception count case failed as expected"
 
+# Where the constraints do not count the registers of their multicycle
+# hold, the hold run counts them in the constraints as the timer holds
+# them. With the hold of the captured transfers cut from a copy of the
+# constraints, that count must fall short of the crossing registers and
+# fail the report at SS. The other runs are those of hold-report.
+HOLD_COUNT_CUT     = $(VERIFY_CASES)/hold_count_bad/cut_capture.sed
+HOLD_COUNT_WRITTEN = $(VERIFY_DIR)/hold_count_written_bad
+
+.PHONY: hold-count-written-bad
+hold-count-written-bad:
+	rm -rf $(HOLD_COUNT_WRITTEN) && mkdir -p $(HOLD_COUNT_WRITTEN)
+	sed -f $(HOLD_COUNT_CUT) $(MODE_SDC_func) > $(HOLD_COUNT_WRITTEN)/func.sdc
+	@! cmp -s $(HOLD_COUNT_WRITTEN)/func.sdc $(MODE_SDC_func) || { echo "missed: the edit changed nothing"; exit 1; }
+	cp $(foreach stem,func_TT func_FF shift_SS shift_TT shift_FF,$(VERIFY_DIR)/hold_$(stem).txt) $(HOLD_COUNT_WRITTEN)/
+	$(MAKE) --no-print-directory MODE_SDC_func=$(HOLD_COUNT_WRITTEN)/func.sdc VERIFY_DIR=$(HOLD_COUNT_WRITTEN) hold-slack-func-SS
+	! $(PYTHON) $(FRM_ROOT)/scripts/hold_report.py --def $(VERIFY_DEF) --netlist $(VERIFY_NETLIST) \
+	    --slack $(HOLD_COUNT_WRITTEN) --exception-count > $(HOLD_COUNT_WRITTEN)/hold_report.txt
+	@grep "exception_registers" $(HOLD_COUNT_WRITTEN)/hold_report.txt
+	$(call expect_failures,$(HOLD_COUNT_WRITTEN)/hold_report.txt,hold/exception_registers/func/SS)
+	@echo "count from the cut constraints failed as expected"
+
 # ---------------------------------------------------------------------------
 # Worst endpoints
 # ---------------------------------------------------------------------------
@@ -168,12 +189,13 @@ worst-endpoints:
 # ---------------------------------------------------------------------------
 
 CELL_BAD         = $(VERIFY_CASES)/cell_targets_bad
+CELL_UTILIZATION ?= 50
 
 .PHONY: cell-targets cell-targets-bad
 cell-targets:
 	@mkdir -p $(VERIFY_DIR)
 	set -o pipefail; $(PYTHON) $(FRM_ROOT)/scripts/cell_targets.py --def $(VERIFY_DEF) --netlist $(VERIFY_NETLIST) \
-	    --synth $(VERIFY_SYNTH) --chains $(VERIFY_CHAINS) | tee $(VERIFY_DIR)/cell_targets.txt
+	    --synth $(VERIFY_SYNTH) --chains $(VERIFY_CHAINS) --utilization $(CELL_UTILIZATION) | tee $(VERIFY_DIR)/cell_targets.txt
 
 # A small layout breaks every target but the traced chain length.
 cell-targets-bad:
