@@ -20,6 +20,8 @@ include scripts/phase_runs.mk
 include flow/views.mk
 include scripts/eco_signoff.mk
 include flow/frm_1100.mk
+include flow/frm_dense.mk
+include scripts/spare_checks.mk
 
 SIGNOFF_CONFIG ?= signoff/frm.toml
 ECO_CONFIG     ?= signoff/frm_$(ECO_NAME).toml
@@ -43,10 +45,10 @@ signoff-early: place
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# Two lanes run side by side: the function checks of both releases, and the
-# layouts through placement with the grade's. Each lane keeps to its own
-# sources and build folders, and the patched copies are made before either
-# starts.
+# Three lanes run side by side: the function checks of both releases, the
+# layouts of release 1.0 and of the dense derivative through placement,
+# and the grade's. Each lane keeps to its own sources and build folders,
+# and the patched copies are made before any starts.
 CI_FUNCTION_STEPS = model-test \
                     signoff-function \
                     reset-xcheck \
@@ -66,17 +68,25 @@ CI_LAYOUT_STEPS   = cell-targets-bad \
                     check-floorplan-bad \
                     place-checks-bad \
                     signoff-early \
-                    $(GRADE_NAME)-function \
+                    $(DENSE_NAME)-place \
+                    $(DENSE_NAME)-placed-floorplan \
+                    $(DENSE_NAME)-utilization-bad \
+                    $(DENSE_NAME)-equiv \
+                    $(DENSE_NAME)-signoff-early
+
+CI_GRADE_STEPS    = $(GRADE_NAME)-function \
                     $(GRADE_NAME)-place \
                     $(GRADE_NAME)-equiv \
                     $(GRADE_NAME)-placed-floorplan \
                     $(GRADE_NAME)-signoff-early \
                     $(GRADE_NAME)-phase-runs \
-                    $(GRADE_NAME)-phase-runs-bad
+                    $(GRADE_NAME)-phase-runs-bad \
+                    $(GRADE_NAME)-phase-copies \
+                    $(GRADE_NAME)-phase-copies-bad
 
-.PHONY: test test-function test-layout
-test: $(ECO_SRC)/design.json $(GRADE_SRC)/design.json
-	$(MAKE) --no-print-directory -j 2 --output-sync=target test-function test-layout
+.PHONY: test test-function test-layout test-grade
+test: $(ECO_SRC)/design.json $(GRADE_SRC)/design.json $(DENSE_SRC)/design.json
+	$(MAKE) --no-print-directory -j 3 --output-sync=target test-function test-layout test-grade
 
 test-function:
 	MAKEFLAGS= scripts/run_steps.sh $(CI_FUNCTION_STEPS)
@@ -84,16 +94,21 @@ test-function:
 test-layout:
 	MAKEFLAGS= scripts/run_steps.sh $(CI_LAYOUT_STEPS)
 
+test-grade:
+	MAKEFLAGS= scripts/run_steps.sh $(CI_GRADE_STEPS)
+
 # ---------------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------------
 
 # Rebuilds every level to GDS and runs the sign-off command with its record
 # and the project's own checks, each beside its bad case: release 1.0, then
-# revision 1.1 on the layout of its ECO stage, then the 1,100 MHz grade. The
-# property checks of the mutant survivors, on the sources of 1.0 and on the
-# grade's, run in a second lane beside them, since they take an hour on
-# three threads. Every step runs; any failure fails the target.
+# revision 1.1 on the layout of its ECO stage, the 1,100 MHz grade and the
+# dense derivative. The property checks of the mutant survivors, on the
+# sources of 1.0 and on the grade's, run in a second lane beside them, and
+# those on the derivative's sources in a third, since each set takes most
+# of an hour on three threads. Every step runs; any failure fails the
+# target.
 OWN_CHECKS = reset-xcheck reset-xcheck-bad scan-sim scan-sim-bad \
              clock-measure clock-measure-bad hold-report hold-report-bad \
              cell-targets cell-targets-bad check-floorplan eco-bad \
@@ -101,15 +116,19 @@ OWN_CHECKS = reset-xcheck reset-xcheck-bad scan-sim scan-sim-bad \
 
 PROOF_STEPS = slice-proof slice-proof-bad mutant-proof mutant-proof-bad $(GRADE_PROOFS)
 
-.PHONY: signoff signoff-levels signoff-proofs signoff-run signoff-own
-signoff: final $(GRADE_SRC)/design.json
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-levels signoff-proofs
+.PHONY: signoff signoff-levels signoff-proofs signoff-proofs-dense signoff-run signoff-own
+signoff: final $(GRADE_SRC)/design.json $(DENSE_SRC)/design.json
+	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-levels signoff-proofs signoff-proofs-dense
 
 signoff-levels:
-	MAKEFLAGS= scripts/run_steps.sh signoff-run signoff-own signoff-$(ECO_NAME) signoff-$(GRADE_NAME)
+	MAKEFLAGS= scripts/run_steps.sh signoff-run signoff-own signoff-$(ECO_NAME) signoff-$(GRADE_NAME) \
+	    signoff-$(DENSE_NAME)
 
 signoff-proofs:
 	MAKEFLAGS= scripts/run_steps.sh $(PROOF_STEPS)
+
+signoff-proofs-dense:
+	MAKEFLAGS= scripts/run_steps.sh $(DENSE_PROOFS)
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/frm

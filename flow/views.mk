@@ -13,10 +13,10 @@ VIEW_STEMS     = $(foreach corner,$(VERIFY_CORNERS),$(VIEW_DIR)/timing_$(corner)
 VIEW_LAYOUT   ?= $(RESULTS)/6_final.gds
 
 # Release 1.0 from the flow, revision 1.1 from its ECO stage, then the
-# 1,100 MHz grade from its own flow
+# 1,100 MHz grade and the dense derivative from their own flows
 .PHONY: views
 views:
-	$(FRM_ROOT)/scripts/run_steps.sh layout-views $(ECO_NAME)-views $(GRADE_NAME)-views
+	$(FRM_ROOT)/scripts/run_steps.sh layout-views $(ECO_NAME)-views $(GRADE_NAME)-views $(DENSE_NAME)-views
 
 # Liberty at each corner, constraints of each mode, abstract, netlist,
 # parasitics, GDS, routed database and pin order, all from the final layout,
