@@ -1,14 +1,15 @@
 # ---------------------------------------------------------------------------
-# equiv.mk    Placed netlist proved equal to the RTL
+# equiv.mk    Placed or routed netlist proved equal to the RTL
 # ---------------------------------------------------------------------------
 
 EQUIV_EXE      ?= eqcheck
 EQUIV_THREADS  ?= 4
 EQUIV_BUDGET_S ?= 600
+EQUIV_STAGE    ?= 3_place
 
 # eqcheck refuses any path through a symbolic link, and build/ is one, so
 # the working folders are named by their real paths.
-EQUIV_DIR     := $(shell realpath -m $(BUILD_DIR)/equiv)
+EQUIV_DIR     := $(shell realpath -m $(BUILD_DIR)/equiv$(if $(filter-out 3_place,$(EQUIV_STAGE)),_$(EQUIV_STAGE)))
 EQUIV_BAD_DIR := $(shell realpath -m $(BUILD_DIR)/equiv_bad)
 
 EQUIV_JOB      = $(FRM_ROOT)/tools/equiv_job.yaml
@@ -30,7 +31,7 @@ $(SYNTH_EXE) ref --top frm_top -G STAT_CHANNELS=$(STAT_CHANNELS) \
     --remove-port scan_out --threads $(EQUIV_THREADS) \
     --findings $(1)/inputs/findings.txt -o $(1)/inputs/ref.v \
     -f $(RTL_FILE_LIST) > $(1)/ref.log 2>&1
-sed -z -f $(EQUIV_PORTS) $(RESULTS)/3_place.v > $(1)/inputs/frm_top.v
+sed -z -f $(EQUIV_PORTS) $(RESULTS)/$(EQUIV_STAGE).v > $(1)/inputs/frm_top.v
 ! grep -q "^ *output .*scan_out;" $(1)/inputs/frm_top.v
 libraries=$$(printf "'%s', " $(EQUIV_LIBS)) && \
 stages=$$(realpath -e $(SYNTH_DIR)/stages) && \
@@ -48,7 +49,7 @@ endef
 # Only exit 0 is a proof. A real difference can also end in 2, no answer,
 # when the budget runs out.
 .PHONY: equiv
-equiv: $(RESULTS)/3_place.odb
+equiv: $(RESULTS)/$(EQUIV_STAGE).odb
 	$(call equiv_prepare,$(EQUIV_DIR))
 	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > eqcheck.txt 2>&1; \
 	status=$$?; grep "Verdict" $(EQUIV_DIR)/eqcheck.txt; exit $$status
