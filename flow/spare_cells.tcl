@@ -320,7 +320,7 @@ foreach point $points {
     }
 
     set tie [$block findInst "${prefix}_tie"]
-    set tie_net [odb::dbNet_create $block "${prefix}_tie"]
+    set tie_net [odb::dbNet_create $block "${prefix}_low"]
     [$tie findITerm L] connect $tie_net
     foreach inst $cells {
         if {$inst eq $tie} {
