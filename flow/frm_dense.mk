@@ -90,11 +90,18 @@ DENSE_CHECK_MAKE = $(DENSE_MAKE) \
 DENSE_CHECKS     = reset-xcheck scan-sim scan-order scan-order-bad scan-flush scan-flush-bad \
                    clock-measure hold-report hold-count-written-bad cell-targets check-floorplan spare-check spare-check-bad \
                    phase-copies layout-views equiv
-DENSE_CHECK_STEPS = $(addprefix $(DENSE_NAME)-,$(DENSE_CHECKS)) $(DENSE_NAME)-utilization-bad
+DENSE_CHECK_STEPS = $(addprefix $(DENSE_NAME)-,$(DENSE_CHECKS)) $(DENSE_NAME)-equiv-final \
+                   $(DENSE_NAME)-utilization-bad
 
 .PHONY: $(addprefix $(DENSE_NAME)-,$(DENSE_CHECKS))
 $(addprefix $(DENSE_NAME)-,$(DENSE_CHECKS)): $(DENSE_NAME)-%: $(DENSE_SRC)/design.json
 	$(DENSE_CHECK_MAKE) $*
+
+# The routed netlist, spares and hold buffers included, proved equal to the
+# RTL as well as the placed one
+.PHONY: $(DENSE_NAME)-equiv-final
+$(DENSE_NAME)-equiv-final: $(DENSE_SRC)/design.json
+	$(DENSE_CHECK_MAKE) EQUIV_STAGE=6_final equiv
 
 # Both utilization checks at the derivative's 60% must fail on the outline
 # of release 1.0, which its synthesized cells and SRAMs fill to 50%.
@@ -151,8 +158,11 @@ $(DENSE_NAME)-signoff-early: $(DENSE_NAME)-place
 # ---------------------------------------------------------------------------
 
 .PHONY: $(DENSE_NAME)-views $(DENSE_NAME)-regions
+# The views of release 1.0, and the list of spare cells with their sites
 $(DENSE_NAME)-views: $(DENSE_NAME)-final
 	$(DENSE_CHECK_MAKE) layout-views
+	$(PYTHON) $(FRM_ROOT)/scripts/spare_check.py --def $(DENSE_RESULTS)/6_final.def \
+	    --chains $(DENSE_REPORTS)/scan_chains.txt --list $(DENSE_BUILD_DIR)/views/frm_top_spares.txt
 
 $(DENSE_NAME)-regions: $(DENSE_NAME)-place
 	$(PYTHON) $(FRM_ROOT)/scripts/region_density.py --def $(DENSE_RESULTS)/3_place.def

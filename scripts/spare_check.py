@@ -371,11 +371,26 @@ def check_chains(report, layout, masters, spares, path):
 # Main
 # ---------------------------------------------------------------------------
 
+def write_list(path, layout, spares):
+    """One line for each spare cell, by cluster, with its lower-left corner."""
+    def order(name):
+        row, column, kind = SPARE_NAME.match(name).groups()
+        return int(row), int(column), kind
+
+    with open(path, "w") as handle:
+        handle.write(f"{'Cell':<26} {'Master':<22} {'x (um)':>9} {'y (um)':>9} {'Orient':<6} Clock net\n")
+        for name in sorted(spares, key=order):
+            master, _, (x, y), orient = layout.cells[name]
+            clock = layout.pin_nets.get((name, "CLK"), "")
+            handle.write(f"{name:<26} {master:<22} {x:9.3f} {y:9.3f} {orient:<6} {clock}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the spare cell clusters of a placed or routed DEF and hold them to the plan.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--chains", help="the flow's scan chain report")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's)")
+    parser.add_argument("--list", help="file to write every spare cell into, with its master, site and clock net")
     options = parser.parse_args()
 
     report = Report()
@@ -399,6 +414,8 @@ def main():
             check_fixed(report, layout, spares)
             check_connections(report, layout, masters, spares)
             check_chains(report, layout, masters, spares, options.chains)
+            if options.list:
+                write_list(options.list, layout, spares)
     except (Unreadable, OSError, ValueError, IndexError, KeyError, ZeroDivisionError) as error:
         report.item("read", False, f"{type(error).__name__}: {error}")
 
