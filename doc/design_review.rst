@@ -406,12 +406,14 @@ finding below was shown with a failing case, and the plan was changed.
        where they differ, the counter wrap times among them.
      - none, a document item
 
-One weakness of these checks is listed. The checker of the phase runs
-takes an explicit list of the enable copies, and no check holds that list
-to the registers named ``core_phase``. A copy added to the RTL and left
-off the list would be caught only by the load checks of the crossing
-registers in the same runs and by the constraints' error for a crossing
-register that no copy reaches.
+The phase runs' checker takes an explicit list of the enable copies. At
+release 1.2 no check held that list to the registers named ``core_phase``.
+``make frm_1100-phase-copies`` now elaborates the RTL with the checker's
+bind statements and fails on such a register that the list lacks, on a
+listed bit that no such register drives, and on a check that cannot run.
+Its bad case (``make frm_1100-phase-copies-bad``) adds a second copy
+register, drops the original from the list and lists a name that the RTL
+lacks, and each of these must fail.
 
 The review found the following sound. The port budgets stay absolute,
 because the neighbours' launch and capture times do not scale with this
@@ -433,3 +435,125 @@ same places. The property checks of section 3 prove them again on the
 grade's copy of the sources (``make frm_1100-slice-proof`` and ``make
 frm_1100-mutant-proof``), and the item stands as one of the sign-off
 command. No finding is open.
+
+7. Review of the dense derivative
+=================================
+
+The dense derivative re-implements revision 1.1 on a smaller outline with
+spare cells, so its plan was reviewed in the same way, with the outline
+and the macro row recomputed from the release's floorplan script (477
+rows, core 258.228 x 128.790 um, die 266.220 x 133.110 um, 60.07% at the
+first estimate of the synthesized area). Each finding below was shown with
+a failing case, and the plan was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The first plan tied the spare flops' inputs and kept them out of the
+       chains and the tree. A register clock pin with no clock fails the
+       unclocked-register check of placement and of the sign-off's
+       constrained check, in CI through the early sign-off too, and a spare
+       flop outside the chains fails the every-flop-in-a-chain check and
+       leaves a flop that no chain reaches once a metal-only change uses
+       it.
+     - high
+     - Each spare flop is an ordinary scan flop clocked from the clock net
+       of the nearest register of its tree, so that it is a tree sink, with
+       D tied, and is stitched into that tree's chains by location. The
+       chains stay under 1,000 flops.
+     - ``check_setup`` on the placed database with the spares, empty in
+       the placement checks; ``make frm_dense-scan-flush`` (every chain
+       flushed, spares included, the measured length against the flop
+       count) and ``make frm_dense-scan-sim``; ``make frm_dense-spare-check``
+       (72 of 72 spare flops on 15 chains) with its bad case; the
+       floorplan check's every-flop item (14,007 of 14,007 scan flops in
+       chains); the sign-off's clock and constrained checks in run
+       ``dense4``
+   * - D2
+     - The packed row spans 225.5 of the 258.2 um core, so the west region
+       is 32.7 x 128.8 um, about 4,200 um2. Lane decode, CRC-24,
+       compaction, the statistics and the packer control are 3,389 um2
+       synthesized and about 4,230 um2 laid out, 89 to 100% of the region
+       against a placement density of 0.60. Moving the descriptor SRAM
+       east, stacking two SRAMs or widening the channels frees no width.
+     - high
+     - The west region keeps lane decode, CRC-24 and compaction, the packer
+       control goes to the pocket under the descriptor SRAM and the
+       statistics to the east end of the band. The specification, section
+       16.3, gives the region budget, and a third failed arrangement would
+       leave the outline item pending with its best figure.
+     - Runs ``dense1`` and ``dense2``: the first placement with the density
+       of each region and each channel, its global-route overflow in the
+       channel of SRAMs 2 and 3 (14 tracks), and the variants judged at
+       global route, of which the channel cap at 40% with M6 at full
+       capacity left no overflow; ``make frm_dense-regions``
+   * - D3
+     - The first plan counted a point of utilization for the spare cells.
+       At 1% of the standard-cell area they add about 0.3 point.
+     - low
+     - Plan corrected.
+     - ``make frm_dense-spare-check`` (96.6 um2, 0.96% of the routed
+       standard-cell area)
+   * - D4
+     - The floorplan check allows two points and the cell-target check one,
+       and both held the layout to 50%.
+     - low
+     - Both checks take the derivative's 60%.
+     - ``make frm_dense-check-floorplan`` and ``make
+       frm_dense-cell-targets`` (60.1%), on the first synthesized netlist
+       as well; their bad case, ``make frm_dense-utilization-bad``, which
+       holds release 1.0's outline to 60% and must fail in both
+   * - D5
+     - The first plan gave the west region of release 1.0 as 60 um wide.
+       At 16 um channels it is 47 um.
+     - low
+     - Plan corrected.
+     - none, a document item
+   * - D6
+     - The pairs already stood back to back in release 1.0, 46.5 um
+       between pair pin centres against a pair of 50.4 um, and the macro
+       placement's comment put the outline at which that begins at about
+       276 um rather than about 306 um.
+     - low
+     - Comment corrected where the derivative's placement is written. The
+       change is a comment, and the releases keep their GDS digests.
+     - ``make gds-digest`` in the release run ``rel13`` against run
+       ``rel12``
+   * - D7
+     - A spare grid over every row would also fill the corridor and the
+       channel rows that were thinned to clear routing.
+     - low
+     - The query keeps every cluster clear of the corridor, the channels,
+       the SRAM halos and every blockage.
+     - ``make frm_dense-spare-check`` (no spare cell in the corridor, a
+       channel, a halo or a blockage, and every grid point that the rules
+       allow taken) with its bad case, a cluster moved into the corridor
+   * - D8
+     - The first plan left the derivative's equivalence check out of CI.
+     - low
+     - CI runs it on the derivative's placed netlist, the first with spares.
+     - ``make frm_dense-equiv`` in CI and ``make frm_dense-equiv-final`` on
+       the routed netlist in the sign-off, both proved equal to the RTL
+
+The sign-off command's equivalence check against the synthesized netlist
+leaves 15 of the 72 spare flops undecided, because each drives the scan
+input of the next flop of its chain. With their scan outputs cut in a
+scratch copy the check passes. The command's rtl check decides every
+spare flop against the RTL, and the project's own checks above prove both
+netlists equal to the RTL, so the item stands in ``signoff/pending`` as an
+item of the sign-off command.
+
+The review found the following sound. The outline lies on the row and site
+grid, exactly 2:1, at 35,436 um2. The 1,919 pins stand at 0.1346 um, 0.269
+um on each layer (5.6 M5 or 4.2 M7 tracks), and the output pins span
+170.0 um. The row fits with 2 um to spare at the east end. Placed
+utilization is about 66%, and the static IR drop about 0.8% with a row
+current about 1.4 times that of release 1.0, against 3%.
+

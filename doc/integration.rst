@@ -398,3 +398,124 @@ EOP to commit                       7 cycles, 7 ns    7 cycles, 6.4 ns
 Power (E)                           97.5 mW           108.4 mW
 Static IR drop (E)                  0.55%             1.32%
 ==================================  ================  ================
+
+12. The dense derivative
+========================
+
+The dense derivative is the block of revision 1.1 built again from RTL on
+a smaller outline, for a bridge whose port slot is smaller. Its ports, pin
+names, layers and pin order are those of release 1.1, and firmware sees the
+same registers and the same ID, ``0x46524D02``. The outline, the pin
+positions and the placement are its own, so it is not a drop-in replacement
+for release 1.1 in the same place of the chip. The sign-off command's
+frozen check finds its ports and pin order equal to those of the routed
+release 1.1. The figures in this section come from its sign-off run
+``dense4``.
+
+12.1 Outline and pins
+---------------------
+
+The die is 266.220 x 133.110 um, 35,437 um2, with the core inset 4.050 um
+from the west edge, 3.942 um from the east edge and 2.160 um from the south
+and north edges. The 1,919 signal pins sit on the south edge in the order
+of section 2.1, at a pitch of 0.1346 um, so each layer carries a pin every
+0.269 um. The pin shapes are those of section 2.1. The groups below run
+from the west end.
+
+==================  =========  ==========  ==========
+Group               Order      West (um)   East (um)
+==================  =========  ==========  ==========
+Input lanes         1-521      4.044       74.076
+Clocks and resets   522-525    74.192      74.604
+Output stream       526-1790   74.704      244.880
+AHB-Lite            1791-1884  245.052     257.552
+Test                1885-1919  257.724     262.284
+==================  =========  ==========  ==========
+
+``VDD`` and ``VSS`` are the M6 straps of the block's grid, as in section
+2.2. The SRAM row stands along the north edge as in release 1.0, from x 36.8
+to 262.3 um with its halos, and no chip wire may cross the block below M8.
+
+12.2 Spare cells
+----------------
+
+The derivative carries 72 spare clusters for later metal-only changes, on
+a grid of 14.346 x 14.310 um over the standard-cell rows, clear of the
+corridor above the SRAM row and of the channels between SRAMs. Each
+cluster holds a tie-low cell, two ``INVx2``, a ``BUFx2``, a ``NAND2x1``, a
+``NOR2x1``, an ``AO22x1``, an ``AOI22x1``, an ``OA22x2``, an ``OAI22x1`` and
+a scan flop ``SDFHx1``. The gates' inputs are tied low by the cluster's tie
+cell and their outputs are open. The flop's D is tied, its clock comes
+from the tree of the registers around it, and it sits in a scan chain. The
+clusters lie on the following grid points, each named ``spare_R_C`` by its
+row R and column C, with every cell named ``spare_R_C_`` and its kind.
+
+======  =================  =======  ============================
+Row     y (um)             Columns  Region
+======  =================  =======  ============================
+0       9.315              0 to 17  band, west region and pocket
+1       23.625             0 to 17  band, west region and pocket
+2       37.935             0 to 17  band, west region and pocket
+3 to 5  52.245 to 80.865   0 to 3   west region and pocket
+6 to 8  95.175 to 123.795  0 and 1  west region
+======  =================  =======  ============================
+
+Column C lies at x = 11.223 + 14.346 C um. ``make views`` writes
+``frm_top_spares.txt`` into ``build/frm_dense/views``, which lists every
+spare cell with its master, the lower-left corner of its site, its
+orientation and, for a flop, its clock net. A metal-only change that uses a
+spare flop must keep it in its chain or restitch the chain around it.
+
+12.3 Clocks, budgets and test
+-----------------------------
+
+The clocks, resets, port budgets and test of sections 3 to 6 hold as they
+stand. The tree arrivals at the crossing registers were 5.8 ps apart at SS,
+2.0 ps at TT and 0.1 ps at FF, and the insertion delay at SS was 254.2 ps
+on ``clk_core`` and 232.3 ps on ``clk_fab``. The chains of run ``dense4``,
+spare flops included, are listed below.
+
+======  ============  =======  ============  ===========
+Chains  Tree          Flops    Shift cycles  Spare flops
+======  ============  =======  ============  ===========
+0-8     ``clk_core``  892-893  892-893       3 to 9 each
+9       ``clk_core``  893      893           5
+10-15   ``clk_fab``   847-848  847-848       0 to 4 each
+======  ============  =======  ============  ===========
+
+The flush of every chain with ``0011`` and a single one measured these
+lengths (``make frm_dense-scan-flush``). Chain 9 begins with the phase
+detector's sampler, as in release 1.0.
+
+12.4 Hand-off views and figures
+-------------------------------
+
+``make frm_dense-views``, which ``make views`` runs after the views of the
+other levels, writes the views of section 9 into ``build/frm_dense/views``
+from the derivative's routed database, with the same names and limits, and
+the spare list of section 12.2. The derivative's netlist is new from
+synthesis, so the chip must take its Liberty, netlist and parasitics
+together and never mix them with those of release 1.1. The figures that
+differ from those of revision 1.1 are listed below, with power and IR drop
+as estimates (E) as in section 8.
+
+==================================  ================  ================
+Figure                              Revision 1.1      Dense derivative
+==================================  ================  ================
+Die                                 290.520 x         266.220 x
+                                    145.260 um        133.110 um
+Setup slack, func, SS               +23.0 ps          +16.8 ps
+Hold slack, FF                      +9.6 ps           +7.9 ps
+``clk_core`` insertion, SS          266.8 ps          254.2 ps
+``clk_fab`` insertion, SS           247.0 ps          232.3 ps
+``clk_core`` skew, SS               50.2 ps           45.2 ps
+``clk_fab`` skew, SS                23.5 ps           15.2 ps
+Crossing arrivals apart, SS         1.6 ps            5.8 ps
+Hold buffers                        344.2 um2, 3.43%  341.5 um2, 3.36%
+SLVT cells                          4.2%              5.8%
+Placed cells                        64,487            65,718
+Standard-cell area                  10,029 um2        10,173 um2
+Longest chain                       887               893
+Power (E)                           97.5 mW           96.5 mW
+Static IR drop (E)                  0.55%             1.24%
+==================================  ================  ================

@@ -637,3 +637,21 @@ Each time is 2^32 or 2^48 counts divided by the count rate. For ``PKTS``
 on the grade this is 2^32 / (8/9 x 1.1 x 10^9 per s) = 4.39 s, so firmware
 that reads it every 4.5 s misses a wrap on the grade but not on revision
 1.1.
+
+12. The dense derivative
+========================
+
+The dense derivative is revision 1.1 built again on a smaller outline for
+a bridge with a smaller port slot. Its function and its times are those of
+revision 1.1, at the clocks of sections 1 to 10 (``clk_core`` 1.0 GHz,
+``clk_fab`` 500 MHz, ``scan_clk`` 100 MHz). The ports, the pin order, the
+register map, ``ID`` (``0x46524D02``) and every rule and time of sections
+1 to 10 hold as they stand, so firmware cannot tell the derivative from
+revision 1.1. Only the outline and the pin positions differ, and the
+integration notes, section 12, give them.
+
+The derivative carries spare cells for later metal-only changes. Their
+flops sit in the scan chains, so a chain of the derivative holds more flops
+than the same chain of revision 1.1, and the chains' lengths are given in
+the integration notes. In functional mode the spare cells have no effect
+at the ports or in the registers.

@@ -1361,3 +1361,276 @@ mode keeps ``constraints/frm_shift.sdc`` of release 1.0, since
 ``scan_clk`` is unchanged. CI (``make test``) runs the grade's function
 checks, its placement, equivalence, placed floorplan check and early
 sign-off, and its phase runs with their bad case.
+
+16. Dense derivative
+====================
+
+A bridge whose port slot is smaller takes revision 1.1 on a smaller outline,
+the level ``frm_dense``. The derivative is built again from the RTL of
+revision 1.1 at the clocks, constraints and targets of release 1.0, and its
+function, register map, ``ID`` value and port timing are those of revision
+1.1. Its ports and pin order are those of release 1.1 on the south edge,
+while the outline, the pin positions and the placement are its own. The base
+layers also carry spare cells for later metal-only changes. Releases 1.0,
+1.1 and 1.2 stay as they are and keep their GDS digests.
+
+16.1 Outline
+------------
+
+The synthesized standard cells of revision 1.1 take 8,043.6 um2 (51,353
+cells, 13,943 flops), and the nine macros take 11,938 um2 in their
+abstracts. At a starting utilization of 60% they need a core of about
+33,300 um2. On the row and site grid, with the core margins of release 1.0
+and a die of exactly 2:1, this gives the outline in the following table.
+
+=======  ===================  ==========  =================  ===========
+Outline  Size (um)            Area (um2)  Width over height  Grid
+=======  ===================  ==========  =================  ===========
+Die      266.220 x 133.110    35,437      2.000
+Core     258.228 x 128.790    33,257      2.005              477 rows of
+                                                             4,782 sites
+=======  ===================  ==========  =================  ===========
+
+The core starts 4.050 um from the west edge and 2.160 um from the south
+edge, and ends 3.942 um from the east edge and 2.160 um from the north
+edge. The synthesized cells and macros fill 60.08% of it. The die is 84% of
+that of release 1.1 and below the limit of 35,500 um2.
+
+16.2 Pins and macros
+--------------------
+
+The 1,919 pins keep the order and layers of release 1.1 and spread evenly
+over the core width, at a pitch of 0.1346 um, 0.269 um on each layer.
+
+The SRAM row keeps the arrangement of section 6.3. The pins of two
+neighbouring pairs lie 42.5 um apart against a pair width of 50.4 um, so the
+pairs stand back to back, 1 um apart and centred on their pins, as they
+already did in release 1.0. The row then spans x 36.8 to 262.3 um with its
+halos, and the data SRAMs stand at y 41.04 um with their tops 5.9 um below
+the core's north edge. The descriptor SRAM stands at x 38.77 um at the west
+end of the row, with its top level with the others.
+
+16.3 Regions
+------------
+
+The row leaves four kinds of region for the logic, given in the following
+table with the units planned for each. The laid-out area is the synthesized
+area of section 6.1, measured again on revision 1.1, times 1.25, which is
+the growth from synthesis to placement with scan, repair and hold buffers
+in release 1.0.
+
+==============================  ================  =========  ============================  ===========  ==========
+Region                          Bounds (um)       Row area   Units                         Laid out     Share
+                                                  (um2)                                    (um2)
+==============================  ================  =========  ============================  ===========  ==========
+West                            x 4.1 to 36.8     4,212      lane decode, CRC-24,          2,329        55%
+                                                             compaction
+Pocket under the descriptor     x 36.8 to 57.5,   1,655      packer control and              717        43%
+SRAM                            y below 82.2                 descriptors
+Band under the row              x 57.5 to 262.3,  7,532      gearbox, reader, statistics,  4,696        62%
+                                y below 39.0                 AHB-Lite, shared logic
+Four channels                   16 um wide,       4,100      packer slices (8)             2,313        56%
+                                y 39.0 to 125.0
+==============================  ================  =========  ============================  ===========  ==========
+
+The plan of section 6.3 also put the statistics and the packer control in
+the west region, 3,390 um2 synthesized and about 4,230 um2 laid out, which
+would fill its 4,212 um2 of rows. The derivative therefore keeps lane
+decode, CRC-24 and compaction in the west region, moves the packer control
+to the pocket under the descriptor SRAM, and puts the statistics at the
+east end of the band beside the AHB-Lite slave that reads them. Their event
+inputs are a few dozen bits, while the counters are over 1,400 flops, so
+the long wires are few. The regions are not fenced: the placer is free to
+cross them, and the density of each region is measured on every placement
+(``make frm_dense-regions``).
+
+16.4 Spare cells
+----------------
+
+A metal-only change needs cells already in the base layers, so the
+derivative carries 72 spare clusters, 96.6 um2 in all, 0.96% of the routed
+standard-cell area. Each cluster holds the 11 cells of the following table,
+1.341 um2, and its cells stand in two or three neighbouring rows around a
+point of a regular grid.
+
+=======================  =====  ==========  ============================================
+Cell                     Count  Area (um2)  Connection
+=======================  =====  ==========  ============================================
+``TIELOx1``              1      0.044       drives every input of the cluster
+``INVx2``                2      0.117       input tied, output open
+``BUFx2``                1      0.073       input tied, output open
+``NAND2x1``, ``NOR2x1``  2      0.175       inputs tied, outputs open
+``AO22x1``, ``AOI22x1``  2      0.277       inputs tied, outputs open
+``OA22x2``, ``OAI22x1``  2      0.292       inputs tied, outputs open
+``SDFHx1``               1      0.365       D tied, clock from the tree, in a scan chain
+=======================  =====  ==========  ============================================
+
+The grid is placed by query after the first global placement, 18 columns
+by 9 rows at a pitch of 14.346 x 14.310 um over the core. A grid point
+takes a cluster where the rows around it are free of the corridor above
+the SRAM row, the channels, the SRAM halos and every blockage, which
+leaves 72 of the 162 points: all 18 columns of the three rows in the band,
+the two columns of the west region up the core, and two columns of the
+pocket under the descriptor SRAM. The cells are fixed, and the gates are
+``dont_touch`` so that repair neither removes nor resizes them.
+
+A flop with a tied clock has no clock at its clock pin, which the
+unclocked-register check fails, and a flop outside the chains breaks full
+scan. Each spare flop is therefore an ordinary scan flop clocked from the
+clock net of the nearest register of its tree, so that the tree builder
+takes it as a sink, and the stitch takes it into that tree's chains by
+location. 58 spare flops are on ``clk_core`` and 14 on ``clk_fab``, and the
+chains stay under 1,000 flops. The flops are not ``dont_touch``, because
+the tool then refuses to connect the chain and the clock tree to them. The
+integration notes, section 12, and the view ``frm_top_spares.txt`` list
+every spare cell with its site.
+
+16.5 Closure
+------------
+
+The region arrangement of section 16.3 closed with two settings of its own,
+found at global routing in runs ``dense1`` and ``dense2`` (records in
+``runs/dense1.rst``). On the first placement the channels stood at 54 to
+58% of their rows, against the 45% that cleared the overflow of release
+1.0, because the band under the row is 37 um high against 51 um and the
+placer pushed slice and gearbox logic up into the channels. The global
+routes overflowed by 14 tracks in the upper half of the channel of SRAMs 2
+and 3. The upper half of each channel, beside the SRAMs' control and upper
+write-data pins, therefore takes cells to 40% at most through a soft
+partial placement blockage, which the flow keeps until routing is done and
+leaves out of the placed DEF, since DEF takes a blockage that is soft or
+partial but not both. M6, the only horizontal layer over the SRAM row,
+keeps its full capacity there, because more of the wires between the
+channels cross over the row than in release 1.0. The channels then placed
+at 42.5 to 44.7% and the regions at 59.7 to 60.7%, and neither global route
+overflowed. Padding every cell by two sites spread the band as well as the
+channels and left tracks over, so it was not kept. The margin is thin: in
+one run the partial blockages were removed right after placement, and the
+route after repair then had one track over in the band.
+
+No RTL change was needed. The placed layout kept +12.9 ps of setup at SS
+with ideal clocks, at the scan input of the phase sampler, and the worst
+functional paths, the packer's write data from its broadcast registers,
+kept +94.0 ps. The following table gives the figures of the sign-off run
+``dense4``.
+
+======================================  ==============================
+Figure                                  Dense derivative
+======================================  ==============================
+Synthesized cells, area                 51,353, 8,043.6 um2
+Starting utilization                    60.08%
+Placed cells, utilization with macros   60,060, 65.2%
+Routed cells, standard-cell area        65,718, 10,173.05 um2
+Utilization of the routed core          66.5% with the macros
+Setup slack, func, SS                   +16.8 ps
+Hold slack, FF                          +7.9 ps
+``clk_core`` insertion and skew, SS     254.2 ps, 45.2 ps
+``clk_fab`` insertion and skew, SS      232.3 ps, 15.2 ps
+Crossing arrivals apart, SS             5.8 ps
+Hold buffers                            341.48 um2, 3.36%
+SLVT cells                              5.8%
+Longest chain                           893 flops
+======================================  ==============================
+
+The hold buffers split into 0.12 um2 of crossing class, 29.96 um2 of
+macro, 117.98 um2 of scan and 193.42 um2 of other. The two crossing-class
+buffers were added by the post-route ECO for shift mode at FF, where two
+crossing registers had 1.2 and 2.9 ps of hold slack. In functional mode
+the multicycle hold takes the crossings, and it selects the netlist's
+1,295 crossing registers at SS, TT and FF.
+
+16.6 Checks
+-----------
+
+The derivative runs the checks of release 1.0 on its final layout and
+sources at its own utilization and outline, and adds checks for its own
+hazards. The following table lists them with their results in run
+``dense4``.
+
+==============================================  ======================================  ==========================================
+Check                                           Make target                             Result
+==============================================  ======================================  ==========================================
+four-state reset simulation                     ``frm_dense-reset-xcheck``              pass
+scan shift simulation                           ``frm_dense-scan-sim``                  pass, 16 chains
+stitched order                                  ``frm_dense-scan-order``,               pass, the sampler heads chain 9
+                                                ``frm_dense-scan-order-bad``
+flush of every chain, spares included,          ``frm_dense-scan-flush``,               lengths equal to the flop counts, 847 to
+measured length against the flop count          ``frm_dense-scan-flush-bad``            893
+clock insertion, skew and crossing arrivals     ``frm_dense-clock-measure``             ``clk_core`` 254.2 ps and 45.2 ps,
+                                                                                        ``clk_fab`` 232.3 ps and 15.2 ps,
+                                                                                        crossing 5.8 ps apart (SS)
+hold buffers by class at SS, TT and FF, with    ``frm_dense-hold-report``,              341.48 um2, 3.36%, crossing 0.12 um2,
+the multicycle hold's register count            ``frm_dense-hold-count-written-bad``    1,295 registers at each corner
+cells, SLVT, outline, utilization, chains       ``frm_dense-cell-targets``              SLVT 5.8%, start 60.1%, longest chain 893
+floorplan, pins and utilization at 60%          ``frm_dense-check-floorplan``,          pass, 60.1%
+                                                ``frm_dense-utilization-bad``
+spare clusters, their spread and connections    ``frm_dense-spare-check``,              72 clusters, 96.6 um2, 0.96%, 69 of 69
+                                                ``frm_dense-spare-check-bad``           allowed grid points
+phase enable copies against the checker         ``frm_dense-phase-copies``              pass, one copy
+equivalence of the placed and routed netlists   ``frm_dense-equiv``,                    pass, both
+with the RTL                                    ``frm_dense-equiv-final``
+hand-off views and their corner check           ``frm_dense-layout-views``              pass
+survivor property checks                        ``frm_dense-slice-proof``,              pass
+                                                ``frm_dense-mutant-proof``
+==============================================  ======================================  ==========================================
+
+The constraints of release 1.1 do not count the registers that their
+multicycle hold selects, so the hold run counts the registers named by a
+multicycle hold in the constraints as the timer writes them out. Its bad
+case cuts the hold of the captured transfers from a copy of the
+constraints, and the count must then fall short of the crossing registers.
+
+The sign-off command passed every check in run ``dense4`` but mutants and
+equivalence against synthesis. The testbench passed 16 of 16 items, and
+the frozen check found the ports and pin order equal to those of the routed
+release 1.1. DRC, LVS, the RTL, gate-level and coverage checks, crossings,
+the electrical checks and static IR drop passed too. The slack in ps is
+given in the following table.
+
+=====  ========  ========  ========  ========  ========  ========
+Slack  func SS   func TT   func FF   shift SS  shift TT  shift FF
+=====  ========  ========  ========  ========  ========  ========
+Setup  +16.8     +29.6     +35.5     +840.2    +897.5    +928.4
+Hold   +30.8     +18.7     +8.9      +20.1     +18.7     +7.9
+=====  ========  ========  ========  ========  ========  ========
+
+The mutant draw catches 25 of 30 against a bar of 26, with the five
+survivors of revision 1.1 (3, 9, 12, 24 and 27), and the project's property
+checks prove on the derivative's copy of the sources that each changes no
+output. The equivalence check against synthesis leaves 15 of the 72 spare
+flops undecided, because each drives the scan input of the next flop of its
+chain. With those scan outputs cut in a scratch copy of the layout the
+check passes, the command's rtl check decides every spare flop against the
+RTL, and the project's equivalence checks prove the placed and routed
+netlists equal to the RTL. Both items stand in ``signoff/pending`` as items
+of the sign-off command, and the derivative is not signed off.
+
+16.7 Build and sign-off
+-----------------------
+
+The derivative is built in its own folder, ``build/frm_dense``, by the
+following make targets.
+
+================================  ==============================================================
+Target                            Action
+================================  ==============================================================
+``make frm_dense-source``         copies the sources into ``build/frm_dense/src`` and applies the
+                                  patches of revision 1.1
+``make frm_dense-final``          runs the flow of release 1.0 with ``flow/config_dense.mk`` on
+                                  that copy, to GDS
+``make frm_dense-regions``        gives the density and units of each region of the placement
+``make signoff-frm_dense``        runs the sign-off command with ``signoff/frm_dense.toml`` and
+                                  the locked ``signoff/frm_dense.limits.toml``, then the checks
+                                  of section 16.6
+``make frm_dense-views``          writes the hand-off views and the spare list into
+                                  ``build/frm_dense/views``
+``make signoff``                  builds and signs off all four levels, with the survivor proofs
+                                  of 1.0 and the grade in one lane and those of the derivative in
+                                  a third
+================================  ==============================================================
+
+The constraints are those of release 1.1, ``constraints/frm_func.sdc`` and
+``constraints/frm_shift.sdc``. CI (``make test``) runs the derivative's
+placement, its placed floorplan and spare checks with the spares' bad case,
+the utilization checks' bad case, its equivalence check and its early
+sign-off in the lane of release 1.0's layout.

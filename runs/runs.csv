@@ -35,3 +35,7 @@ grade1,fe90e07,signoff,8,,13943,10166,,40.9,0,8.8,4,0,"1,100 MHz grade, first ro
 grade2,8e7bc02,signoff,8,64946,13943,10173,,43.9,0,9.1,4,0,"1,100 MHz grade with the testbench at 0.908 ns and the scan exception on the sampler alone: open on mutants alone (25 of 30); every own check passes"
 rel12,ddde32e,release,8,64946,13943,10173,,43.9,0,9.1,4,0,"clean checkout: make signoff open on mutants alone for 1.0, 1.1 and the 1,100 MHz grade (25 of 30 each) with every own check and survivor proof; views pass; models pass once the Murphi verifier was installed; signoff --release on the grade fails on mutants alone; GDS digests of 1.0 and 1.1 as release 1.1; CI 1149 s; release 1.2"
 harness1,6adf7b8,function checks,8,,,,,,,,,,"scan benches on one shift-mode harness: on the layouts of rel12, scan-sim and its bad case (1.0), the shift simulation of 1.1 and of the grade, and the grade's flush with its bad cases give the results of rel12 (492 s)"
+dense1,84f526f,place,8,60148,13943,9718,65.1,21.6,0,9.7,14,,"dense derivative, first placement and global route on the 266.220 x 133.110 um outline with the settings of release 1.0, no spares: channels at 54 to 58% of their rows, 8 then 14 tracks over in the channel of SRAMs 2 and 3; stopped before detailed routing"
+dense2,84f526f,global route,8,,14015,,,19.9,0,9.9,0,,"dense derivative, seven variants to global route on three threads each, spares placed: two sites of padding 2/4 tracks over, M6 at full capacity 2/1, both 0/2, hard partial blockages fail detailed placement, channel cap at 40% with padding 0/2, channel cap at 40% with M6 at full capacity 0/0 (kept)"
+dense3,050b638,route,8,65718,14015,10173,66.5,17.2,0,10.1,0,0,"dense derivative to GDS with the channel cap and M6 at full capacity; partial blockages kept until routing and left out of the DEF; spare tie nets renamed after the sign-off's netlist reader stopped on them; ECO setup +17.2 ps, hold +10.1 ps"
+dense4,ab4dcde,signoff,8,65718,14015,10173,66.5,16.8,0,7.9,0,0,"dense derivative sign-off with record: open on mutants (25 of 30, the survivors of 1.1, proved on its sources) and on equivalence against synthesis (15 of 72 chained spare flops undecided; passes with their scan outputs cut in a scratch copy; rtl check and own equivalence of the placed and routed netlists pass); every own check passes"
