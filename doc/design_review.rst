@@ -542,6 +542,9 @@ a failing case, and the plan was changed.
      - ``make frm_dense-equiv`` in CI and ``make frm_dense-equiv-final`` on
        the routed netlist in the sign-off, both proved equal to the RTL
 
+Every covering check above passed in run ``dense4`` and again in the
+release run ``rel13`` from a clean checkout.
+
 The sign-off command's equivalence check against the synthesized netlist
 leaves 15 of the 72 spare flops undecided, because each drives the scan
 input of the next flop of its chain. With their scan outputs cut in a
@@ -554,6 +557,7 @@ The review found the following sound. The outline lies on the row and site
 grid, exactly 2:1, at 35,436 um2. The 1,919 pins stand at 0.1346 um, 0.269
 um on each layer (5.6 M5 or 4.2 M7 tracks), and the output pins span
 170.0 um. The row fits with 2 um to spare at the east end. Placed
-utilization is about 66%, and the static IR drop about 0.8% with a row
-current about 1.4 times that of release 1.0, against 3%.
+utilization is about 66% (65.2% in run ``dense4``), and the static IR drop
+stays well within 3% with a row current about 1.4 times that of release
+1.0 (1.24% in run ``dense4``, against the review's estimate of about 0.8%).
 

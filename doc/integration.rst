@@ -410,7 +410,7 @@ positions and the placement are its own, so it is not a drop-in replacement
 for release 1.1 in the same place of the chip. The sign-off command's
 frozen check finds its ports and pin order equal to those of the routed
 release 1.1. The figures in this section come from its sign-off run
-``dense4``.
+``dense4``, repeated by the release run ``rel13``.
 
 12.1 Outline and pins
 ---------------------

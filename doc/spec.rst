@@ -1512,7 +1512,8 @@ No RTL change was needed. The placed layout kept +12.9 ps of setup at SS
 with ideal clocks, at the scan input of the phase sampler, and the worst
 functional paths, the packer's write data from its broadcast registers,
 kept +94.0 ps. The following table gives the figures of the sign-off run
-``dense4``.
+``dense4``, which the release run ``rel13`` gave again from a clean
+checkout.
 
 ======================================  ==============================
 Figure                                  Dense derivative
