@@ -25,9 +25,9 @@ export CORE_AREA                     = 4.050 2.160 262.278 130.950
 export SPARE_CELLS_TCL               = $(FLOW_DIR)spare_cells.tcl
 
 # The channels' upper halves, beside the SRAMs' control and upper write-data
-# pins, take cells to 40% at most. On the first placement the global routes
-# overflowed there by one or two tracks on about a dozen edges at 40 to 43%
-# channel density.
+# pins, take cells to 40% at most. On the first placement the channels
+# stood at 54 to 58% of their rows, and the global routes overflowed in the
+# upper half of the channel of SRAMs 2 and 3.
 export CHANNEL_TOP_DENSITY           = 40
 
 # ---------------------------------------------------------------------------
