@@ -40,3 +40,4 @@ dense2,84f526f,global route,8,,14015,,,19.9,0,9.9,0,,"dense derivative, seven va
 dense3,050b638,route,8,65718,14015,10173,66.5,17.2,0,10.1,0,0,"dense derivative to GDS with the channel cap and M6 at full capacity; partial blockages kept until routing and left out of the DEF; spare tie nets renamed after the sign-off's netlist reader stopped on them; ECO setup +17.2 ps, hold +10.1 ps"
 dense4,ab4dcde,signoff,8,65718,14015,10173,66.5,16.8,0,7.9,0,0,"dense derivative sign-off with record: open on mutants (25 of 30, the survivors of 1.1, proved on its sources) and on equivalence against synthesis (15 of 72 chained spare flops undecided; passes with their scan outputs cut in a scratch copy; rtl check and own equivalence of the placed and routed netlists pass); every own check passes"
 rel13,228400d,release,8,65718,14015,10173,66.5,16.8,0,7.9,0,0,"clean checkout: make signoff open on mutants alone for 1.0, 1.1 and the grade and on mutants and equivalence against synthesis for the dense derivative, with every own check and survivor proof of all four; views and models pass; signoff --release on the derivative fails on those two items with the record equal; GDS digests of 1.0, 1.1 and 1.2 as rel12; CI 1176 s; not release 1.3"
+recheck1,ceff86e,final,8,65718,14015,10173,66.5,,,,0,0,"dense derivative flow from the floorplan after a comment change in its settings: GDS digest b3cce15e... as in rel13"
