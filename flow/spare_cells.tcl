@@ -4,7 +4,7 @@
 
 # The flow sources this file inside a procedure, after the first placement.
 global block row_height site_width keepouts row_segments occupied
-global window_x window_y tree_flops
+global window_x window_y tree_flops tree_net
 
 set db         [ord::get_db]
 set block      [ord::get_db_block]
@@ -255,28 +255,96 @@ proc find_site {master x y} {
 # Clock trees
 # ---------------------------------------------------------------------------
 
-# A spare flop takes the clock net at the clock pin of the nearest scan
-# flop of either functional tree, so the tree builder takes it as a sink.
+# A spare flop joins the tree of the nearest scan flop of either
+# functional clock, and within that tree the ungated net: the one that
+# drives the tree's clock gates and its ungated registers. Behind a clock
+# gate a spare would clock only while that gate's enable is on, hold any
+# value while it is shut, and serve a metal-only change only under that
+# enable.
 set tree_flops {}
 foreach clock {clk_core clk_fab} {
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
         set inst [$block findInst [get_full_name $cell]]
         if {[string match SDF* [[$inst getMaster] getName]]} {
             lassign [$inst getLocation] x y
-            lappend tree_flops [list $x $y [[$inst findITerm CLK] getNet] $clock]
+            lappend tree_flops [list $x $y $clock]
         }
     }
 }
 
-proc nearest_clock {x y} {
+proc nearest_tree {x y} {
     set best {}
     foreach flop $::tree_flops {
         set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance {*}[lrange $flop 2 3]]
+            set best [list $distance [lindex $flop 2]]
         }
     }
-    return [lrange $best 1 2]
+    return [lindex $best 1]
+}
+
+# The ungated net is found from the clock port forward: each net whose
+# only load is a combinational cell (the scan clock select) passes to that
+# cell's output, until a net reaches clock pins of registers or clock
+# gates. That net's driver must be no clock gate.
+proc ungated_net {port} {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        utl::error FLW 994 "Clock port $port has no net."
+    }
+    set net [$bterm getNet]
+    for {set step 0} {$step < 8} {incr step} {
+        set loads {}
+        set clock_loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lappend loads $iterm
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] || [string match ICG* [$master getName]]} {
+                incr clock_loads
+            }
+        }
+        if {$clock_loads > 0} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                    utl::error FLW 995 "The tree of $port starts behind clock gate [[$iterm getInst] getName]."
+                }
+            }
+            return $net
+        }
+        if {[llength $loads] != 1} {
+            utl::error FLW 996 "Net [$net getName] from $port has [llength $loads] loads and no clock pin."
+        }
+        set next "NULL"
+        foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set next [$iterm getNet]
+            }
+        }
+        if {$next eq "NULL"} {
+            utl::error FLW 997 "The clock select after $port drives no net."
+        }
+        set net $next
+    }
+    utl::error FLW 998 "No ungated net found within 8 cells of $port."
+}
+
+foreach clock {clk_core clk_fab} {
+    set tree_net($clock) [ungated_net $clock]
+    set gates 0
+    set registers 0
+    foreach iterm [$tree_net($clock) getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match ICG* [$master getName]]} {
+            incr gates
+        } elseif {[$master isSequential]} {
+            incr registers
+        }
+    }
+    utl::info FLW 999 [format "Spare flops on %s join net %s: %d clock gates, %d registers." \
+        $clock [$tree_net($clock) getName] $gates $registers]
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -295,7 +363,7 @@ puts $report [format "Grid %d x %d, pitch %.3f x %.3f um, %d clusters" \
     $columns $rows $pitch_x $pitch_y [llength $points]]
 puts $report [format "Recipe %s" [join [lmap {kind name} $recipe {set name}] " "]]
 puts $report ""
-puts $report [format "%-14s %9s %9s %6s %9s  %-9s" Cluster "x (um)" "y (um)" Cells "Area um2" Clock]
+puts $report [format "%-14s %9s %9s %6s %9s  %-9s %s" Cluster "x (um)" "y (um)" Cells "Area um2" Clock "Clock net"]
 
 array set clock_count {clk_core 0 clk_fab 0}
 set total_cells 0
@@ -339,7 +407,8 @@ foreach point $points {
     }
 
     set flop [$block findInst "${prefix}_flop"]
-    lassign [nearest_clock $x $y] clock_net clock
+    set clock [nearest_tree $x $y]
+    set clock_net $tree_net($clock)
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SE] connect $scan_enable
     incr clock_count($clock)
@@ -355,8 +424,9 @@ foreach point $points {
     $tie_net setDoNotTouch 1
     incr total_cells [llength $cells]
     set total_area [expr {$total_area + $area}]
-    puts $report [format "%-14s %9.3f %9.3f %6d %9.3f  %-9s" $prefix \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $cells] $area $clock]
+    puts $report [format "%-14s %9.3f %9.3f %6d %9.3f  %-9s %s" $prefix \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $cells] $area $clock \
+        [$clock_net getName]]
 }
 
 puts $report ""

@@ -29,6 +29,8 @@ GRID_TOLERANCE_UM   = 3.0          # cluster center from its grid point
 WINDOW_UM           = (4.0, 0.81)  # half width and height of a grid point's window
 FLOPS_PER_CLUSTER   = (1, 2)
 CHAIN_FLOPS_MAX     = 1000
+CLOCK_PORTS         = ("clk_core", "clk_fab")
+TREE_STEPS          = 64           # cells from a spare flop back to its tree's root
 
 SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_(\w+)$")
 GATE_KINDS = {
@@ -67,7 +69,7 @@ def statements(lines, end):
 
 
 def read_def(path, masters):
-    """Rows, components with place, blockages, and the nets that reach a spare cell."""
+    """Rows, components with place, blockages, and every net with its ends."""
     layout = Layout()
     scale = None
     with open_text(path) as lines:
@@ -99,8 +101,6 @@ def read_def(path, masters):
                         layout.blockages.append(tuple(numbers[-4:]))
             elif line.startswith("NETS "):
                 for words in statements(lines, "END NETS"):
-                    if not any(word.startswith("spare_") for word in words):
-                        continue
                     name = words[1].replace("\\", "")
                     ends, index = [], 2
                     while index + 3 < len(words) and words[index] == "(":
@@ -345,6 +345,106 @@ def check_connections(report, layout, masters, spares):
                 + (f": {listed(unclocked)}" if unclocked else ""))
 
 
+CLOCK_REPEATER = re.compile(r"(BUF|INV|HB)")
+
+
+def clock_root(layout, masters, net):
+    """(root, gate, ports, fault) of a clock net, traced back through buffers and inverters.
+
+    root is the first cell that is no buffer or inverter (or PIN for a port),
+    gate the clock gate met on the way (None if none), ports the clock ports
+    that reach the root's inputs, and fault what stopped the trace, if anything.
+    """
+    seen = []
+    for _ in range(TREE_STEPS):
+        if net in seen:
+            return None, None, [], f"clock net {net} loops"
+        seen.append(net)
+        ends = layout.nets.get(net)
+        if ends is None:
+            raise Unreadable(f"clock net {net} is not in the NETS section")
+        drivers = [(cell, pin) for cell, pin in ends
+                   if cell in layout.cells and masters[layout.cells[cell][0]].pins.get(pin) == "OUTPUT"]
+        ports = [pin for cell, pin in ends if cell == "PIN"]
+        if not drivers:
+            if ports:
+                return "PIN", None, ports, None
+            return None, None, [], f"clock net {net} has no driver"
+        if len(drivers) > 1:
+            return None, None, [], f"clock net {net} has {len(drivers)} drivers"
+        cell, _ = drivers[0]
+        master = masters[layout.cells[cell][0]]
+        if master.name.startswith("ICG"):
+            return cell, cell, [], None
+        if CLOCK_REPEATER.match(master.name):
+            inputs = [pin for pin, direction in master.pins.items() if direction == "INPUT"]
+            if len(inputs) != 1 or (cell, inputs[0]) not in layout.pin_nets:
+                return None, None, [], f"clock repeater {cell} has no single connected input"
+            net = layout.pin_nets[(cell, inputs[0])]
+            continue
+        ports = sorted({port for pin, direction in master.pins.items() if direction == "INPUT"
+                        for port in [pin_port(layout, masters, cell, pin)] if port})
+        return cell, None, ports, None
+    return None, None, [], f"clock net {seen[0]} passes over {TREE_STEPS} repeaters"
+
+
+def pin_port(layout, masters, cell, pin):
+    """The port that reaches a cell's pin, through port buffers if any."""
+    net = layout.pin_nets.get((cell, pin))
+    for _ in range(TREE_STEPS):
+        ends = layout.nets.get(net, [])
+        ports = [name for end_cell, name in ends if end_cell == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = [end_cell for end_cell, end_pin in ends
+                   if end_cell in layout.cells and masters[layout.cells[end_cell][0]].pins.get(end_pin) == "OUTPUT"]
+        if len(drivers) != 1 or not CLOCK_REPEATER.match(layout.cells[drivers[0]][0]):
+            return None
+        master = masters[layout.cells[drivers[0]][0]]
+        inputs = [name for name, direction in master.pins.items() if direction == "INPUT"]
+        if len(inputs) != 1:
+            return None
+        net = layout.pin_nets.get((drivers[0], inputs[0]))
+    return None
+
+
+def flop_trees(layout, masters, spares):
+    """{spare flop: (clock net, root cell, gate, clock port, fault)}"""
+    trees = {}
+    for name in spares:
+        if kind_of(layout.cells[name][0]) != "flop":
+            continue
+        net = layout.pin_nets.get((name, "CLK"))
+        if net is None:
+            trees[name] = (None, None, None, None, "no clock net")
+            continue
+        root, gate, ports, fault = clock_root(layout, masters, net)
+        clocks = [port for port in ports if port in CLOCK_PORTS]
+        if not fault and not gate and len(clocks) != 1:
+            fault = f"root {root} reached by {len(clocks)} functional clock ports"
+        trees[name] = (net, root, gate, clocks[0] if len(clocks) == 1 and not gate else None, fault)
+    return trees
+
+
+def check_trees(report, trees):
+    """Each spare flop on the ungated net of a functional tree: no clock gate on the way."""
+    gated = [f"{name} (behind {gate})" for name, (_, _, gate, _, _) in trees.items() if gate]
+    faulty = [f"{name} ({fault})" for name, (_, _, _, _, fault) in trees.items() if fault]
+    counts = defaultdict(int)
+    roots = set()
+    for _, root, _, clock, fault in trees.values():
+        if clock and not fault:
+            counts[clock] += 1
+            roots.add(root)
+    good = sum(counts.values())
+    report.item("flop_tree", bool(trees) and good == len(trees),
+                f"{good} of {len(trees)} spare flops on the ungated net of their tree"
+                f" ({', '.join(f'{clock} {counts[clock]}' for clock in CLOCK_PORTS)};"
+                f" roots {listed(roots)})"
+                + (f", behind a clock gate: {listed(gated)}" if gated else "")
+                + (f", not traced to a functional clock: {listed(faulty)}" if faulty else ""))
+
+
 def check_fixed(report, layout, spares):
     loose = [name for name in spares if layout.cells[name][1] != "FIXED"]
     report.item("fixed", not loose,
@@ -371,18 +471,22 @@ def check_chains(report, layout, masters, spares, path):
 # Main
 # ---------------------------------------------------------------------------
 
-def write_list(path, layout, spares):
-    """One line for each spare cell, by cluster, with its lower-left corner."""
+def write_list(path, layout, spares, trees):
+    """One line for each spare cell, by cluster, with its lower-left corner, and
+    for each flop its tree, clock net and that tree's root."""
     def order(name):
         row, column, kind = SPARE_NAME.match(name).groups()
         return int(row), int(column), kind
 
     with open(path, "w") as handle:
-        handle.write(f"{'Cell':<26} {'Master':<22} {'x (um)':>9} {'y (um)':>9} {'Orient':<6} Clock net\n")
+        handle.write(f"{'Cell':<26} {'Master':<22} {'x (um)':>9} {'y (um)':>9} {'Orient':<6}"
+                     f" {'Tree':<9} {'Clock net':<28} Tree root\n")
         for name in sorted(spares, key=order):
             master, _, (x, y), orient = layout.cells[name]
-            clock = layout.pin_nets.get((name, "CLK"), "")
-            handle.write(f"{name:<26} {master:<22} {x:9.3f} {y:9.3f} {orient:<6} {clock}\n")
+            net, root, gate, clock, fault = trees.get(name, ("", "", None, "", None))
+            root = f"gated by {gate}" if gate else (fault or root or "")
+            handle.write(f"{name:<26} {master:<22} {x:9.3f} {y:9.3f} {orient:<6}"
+                         f" {clock or '':<9} {net or '':<28} {root}\n")
 
 
 def main():
@@ -390,7 +494,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--chains", help="the flow's scan chain report")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's)")
-    parser.add_argument("--list", help="file to write every spare cell into, with its master, site and clock net")
+    parser.add_argument("--list", help="file to write every spare cell into, with its master, site, and a flop's tree and clock net")
     options = parser.parse_args()
 
     report = Report()
@@ -413,9 +517,11 @@ def main():
             check_zones(report, layout, masters, spares, zones)
             check_fixed(report, layout, spares)
             check_connections(report, layout, masters, spares)
+            trees = flop_trees(layout, masters, spares)
+            check_trees(report, trees)
             check_chains(report, layout, masters, spares, options.chains)
             if options.list:
-                write_list(options.list, layout, spares)
+                write_list(options.list, layout, spares, trees)
     except (Unreadable, OSError, ValueError, IndexError, KeyError, ZeroDivisionError) as error:
         report.item("read", False, f"{type(error).__name__}: {error}")
 

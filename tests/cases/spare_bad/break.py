@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# break.py    DEF copy with three spare cluster faults
+# break.py    DEF copy with four spare cluster faults
 # ---------------------------------------------------------------------------
 
 import argparse
@@ -15,7 +15,8 @@ SOFT_BLOCKAGE = re.compile(r"PLACEMENT\s+\+\s+SOFT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d
 
 def main():
     parser = argparse.ArgumentParser(description="Write a DEF copy with one spare cluster moved into the corridor, "
-                                                 "one removed and one spare gate output connected.")
+                                                 "one removed, one spare gate output connected and one spare "
+                                                 "flop moved to a gated clock net.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF with spare clusters")
     parser.add_argument("--output", required=True, help="edited copy")
     options = parser.parse_args()
@@ -79,10 +80,21 @@ def main():
         print(f"break: {gate} or {flop} not found")
         return 1
 
+    # The first inner cluster's flop leaves its clock net for the output net
+    # of a clock gate.
+    gated_flop = "spare_%d_%d_flop" % inner[0]
+    text, count = re.subn(rf"\(\s*{re.escape(gated_flop)}\s+CLK\s*\)\s*", "", text, count=1)
+    gated_net = re.search(r"^\s*-\s+(\S+)(?:(?!^\s*-\s).)*?\(\s*\S+\s+GCLK\s*\)", text, re.M | re.S)
+    if count != 1 or not gated_net:
+        print(f"break: {gated_flop} or a clock gate's output net not found")
+        return 1
+    text = re.sub(r"(\(\s*\S+\s+GCLK\s*\))", rf"\1 ( {gated_flop} CLK )", text, count=1)
+
     with open(options.output, "w") as copy:
         copy.write(text)
     print(f"{moved_prefix[:-1]} moved into the corridor, {removed_prefix[:-1]} removed with {removed_count} cells,"
-          f" {gate} Y on the clock net of {flop}")
+          f" {gate} Y on the clock net of {flop}, {gated_flop} CLK on gated net {gated_net[1]}")
+    print(f"gated flop: {gated_flop}")
     return 0
 
 
