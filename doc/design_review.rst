@@ -545,13 +545,61 @@ a failing case, and the plan was changed.
 Every covering check above passed in run ``dense4`` and again in the
 release run ``rel13`` from a clean checkout.
 
-The sign-off command's equivalence check against the synthesized netlist
-leaves 15 of the 72 spare flops undecided, because each drives the scan
-input of the next flop of its chain. With their scan outputs cut in a
-scratch copy the check passes. The command's rtl check decides every
-spare flop against the RTL, and the project's own checks above prove both
-netlists equal to the RTL, so the item stands in ``signoff/pending`` as an
-item of the sign-off command.
+A reading of the first layout, that of run ``dense4`` and of the release
+run ``rel13``, found one design fault and one gap in the diagnosis of the
+equivalence item, each shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D9
+     - Each spare flop took the clock net of the nearest scan flop after
+       global placement. Where that flop sits behind a clock gate, the
+       spare is a sink of the gated net: it clocks only while that gate's
+       enable is on, its state can stay at any value while the gate is
+       shut, and a metal-only change could use it only for logic under the
+       same enable. 36 of the 72 spare flops were behind clock gates, all
+       14 on ``clk_fab`` among them, so revision 1.2 would have found no
+       free-running ``clk_fab`` spare flop.
+     - high
+     - Each spare flop is a sink of the ungated net of its tree, the net
+       that drives the tree's clock gates and its ungated registers, found
+       by query from the clock port through the scan clock select; the tree
+       is still chosen by location (specification, section 16.4).
+     - ``make frm_dense-spare-check``, item ``flop_tree``, which traces
+       each spare flop's clock back through buffers and inverters: 72 of 72
+       on the ungated nets in run ``dense5`` (58 ``clk_core``, 14
+       ``clk_fab``), and 36 of 72 behind gates on the layout of run
+       ``rel13``; its bad case, ``make frm_dense-spare-check-bad``, moves
+       one spare flop to a clock gate's output net and must fail on that
+       item, naming the flop
+   * - D10
+     - The record of run ``dense4`` put the 15 spare flops that the
+       equivalence check against synthesis left undecided down to the
+       chain stitching, but 57 spare flops stitched the same way were
+       decided, so the stitching alone did not explain the 15, and the
+       pending row did not say what the command failed on.
+     - high
+     - The 15 were compared with the 57 by clock net, chain neighbours and
+       the check's point list. All 15 were behind clock gates: 9 of the 9
+       behind the gearbox's entry gates and 6 of the 7 behind lane
+       decode's data gate. None of the 36 on an ungated net was undecided,
+       and neither the chain neighbours (every one a register under its
+       synthesized name) nor the stitching set the 15 apart. With every
+       spare flop on its tree's ungated net (D9) the check decided all 72,
+       so the cause lay in the layout, and the pending row was removed.
+       Why the 21 spare flops behind the statistics', compaction's and
+       gearbox output gates were decided on the first layout was not
+       found; no spare flop is behind a gate now.
+     - ``signoff run signoff/frm_dense.toml --only equiv`` on the rebuilt
+       layout (6 of 6 items) and the whole sign-off of run ``dense5``; the
+       table of the 15 and of decided spare flops in ``runs/dense5.rst``
 
 The review found the following sound. The outline lies on the row and site
 grid, exactly 2:1, at 35,436 um2. The 1,919 pins stand at 0.1346 um, 0.269

@@ -445,9 +445,19 @@ corridor above the SRAM row and of the channels between SRAMs. Each
 cluster holds a tie-low cell, two ``INVx2``, a ``BUFx2``, a ``NAND2x1``, a
 ``NOR2x1``, an ``AO22x1``, an ``AOI22x1``, an ``OA22x2``, an ``OAI22x1`` and
 a scan flop ``SDFHx1``. The gates' inputs are tied low by the cluster's tie
-cell and their outputs are open. The flop's D is tied, its clock comes
-from the tree of the registers around it, and it sits in a scan chain. The
-clusters lie on the following grid points, each named ``spare_R_C`` by its
+cell and their outputs are open. The flop's D is tied, it sits in a scan
+chain of its tree, and it is clocked from the ungated net of the tree of
+the nearest registers, never behind a clock gate, so that it runs freely
+whenever its clock runs. 58 spare flops are on ``clk_core``, below the
+clock select ``u_core_clock_mux.u_mux`` (placed net ``_015025_``), and 14
+on ``clk_fab``, below ``u_fab_clock_mux.u_mux`` (placed net ``_015024_``).
+In the routed layout each is on a leaf net of that tree, such as
+``clknet_leaf_N__015024_``, with clock buffers alone between it and the
+clock select. The ``clk_fab`` spare flops are those of clusters 0_4 to
+0_8, 1_8 to 1_12, 2_11, 2_12, 2_15 and 2_16, nearest the gearbox; the
+clusters beside the AHB-Lite slave, 0_16, 0_17, 1_16 and 1_17, hold
+``clk_core`` flops, and the nearest free-running ``clk_fab`` spare flops
+to the slave are those of clusters 2_15 and 2_16. The clusters lie on the following grid points, each named ``spare_R_C`` by its
 row R and column C, with every cell named ``spare_R_C_`` and its kind.
 
 ======  =================  =======  ============================
@@ -463,7 +473,8 @@ Row     y (um)             Columns  Region
 Column C lies at x = 11.223 + 14.346 C um. ``make views`` writes
 ``frm_top_spares.txt`` into ``build/frm_dense/views``, which lists every
 spare cell with its master, the lower-left corner of its site, its
-orientation and, for a flop, its clock net. A metal-only change that uses a
+orientation and, for a flop, its tree, its clock net and the tree's root
+cell. A metal-only change that uses a
 spare flop must keep it in its chain or restitch the chain around it.
 
 12.3 Clocks, budgets and test

@@ -1476,14 +1476,42 @@ pocket under the descriptor SRAM. The cells are fixed, and the gates are
 
 A flop with a tied clock has no clock at its clock pin, which the
 unclocked-register check fails, and a flop outside the chains breaks full
-scan. Each spare flop is therefore an ordinary scan flop clocked from the
-clock net of the nearest register of its tree, so that the tree builder
-takes it as a sink, and the stitch takes it into that tree's chains by
-location. 58 spare flops are on ``clk_core`` and 14 on ``clk_fab``, and the
-chains stay under 1,000 flops. The flops are not ``dont_touch``, because
-the tool then refuses to connect the chain and the clock tree to them. The
-integration notes, section 12, and the view ``frm_top_spares.txt`` list
-every spare cell with its site.
+scan. Each spare flop is therefore an ordinary scan flop and a sink of one
+of the two functional trees, and the stitch takes it into that tree's
+chains by location. The tree is that of the nearest scan flop after the
+first global placement. Within the tree the flop hangs on the ungated net,
+the net that drives the tree's clock gates and its ungated registers,
+never behind a clock gate: behind a gate it would clock only while that
+gate's enable is on, hold any value while the gate is shut, and serve a
+metal-only change only for logic under the same enable. The placement
+script finds the ungated net by query from the clock port, through the
+scan clock select, to the first net that reaches clock pins of registers
+or clock gates, and stops if that net's driver is a clock gate.
+
+=============  ==========================  =================================  =====  ========================
+Tree           Ungated net (placed)        Driver                             Spare  Clock gates, registers
+                                                                              flops  on the net (placed)
+=============  ==========================  =================================  =====  ========================
+``clk_core``   ``_015025_``                ``u_core_clock_mux.u_mux``         58     13 gates, 6,200 registers
+``clk_fab``    ``_015024_``                ``u_fab_clock_mux.u_mux``          14     32 gates, 83 registers
+=============  ==========================  =================================  =====  ========================
+
+The tree builder then buffers the net, so each spare flop's clock pin is
+on a leaf net of the form ``clknet_leaf_N__015025_`` or
+``clknet_leaf_N__015024_`` in the routed layout, with buffers alone
+between it and the clock select. The 14 ``clk_fab`` spare flops are those
+of the band's clusters nearest the gearbox (columns 4 to 8 of grid row 0,
+8 to 12 of row 1, and 11, 12, 15 and 16 of row 2); the clusters beside the AHB-Lite
+slave at the band's east end are nearest the statistics counters and take
+``clk_core``. The chains stay under 1,000 flops. The flops are not
+``dont_touch``, because the tool then refuses to connect the chain and the
+clock tree to them. The integration notes, section 12, and the view
+``frm_top_spares.txt`` list every spare cell with its site, and every
+spare flop with its tree, clock net and tree root.
+
+The first layout (run ``dense4`` and the release run ``rel13``) took the
+clock net of the nearest scan flop instead, which put 36 of the 72 spare
+flops behind clock gates (design review, D9).
 
 16.5 Closure
 ------------

@@ -41,3 +41,4 @@ dense3,050b638,route,8,65718,14015,10173,66.5,17.2,0,10.1,0,0,"dense derivative 
 dense4,ab4dcde,signoff,8,65718,14015,10173,66.5,16.8,0,7.9,0,0,"dense derivative sign-off with record: open on mutants (25 of 30, the survivors of 1.1, proved on its sources) and on equivalence against synthesis (15 of 72 chained spare flops undecided; passes with their scan outputs cut in a scratch copy; rtl check and own equivalence of the placed and routed netlists pass); every own check passes"
 rel13,228400d,release,8,65718,14015,10173,66.5,16.8,0,7.9,0,0,"clean checkout: make signoff open on mutants alone for 1.0, 1.1 and the grade and on mutants and equivalence against synthesis for the dense derivative, with every own check and survivor proof of all four; views and models pass; signoff --release on the derivative fails on those two items with the record equal; GDS digests of 1.0, 1.1 and 1.2 as rel12; CI 1176 s; not release 1.3"
 recheck1,ceff86e,final,8,65718,14015,10173,66.5,,,,0,0,"dense derivative flow from the floorplan after a comment change in its settings: GDS digest b3cce15e... as in rel13"
+dense5,d18165d,signoff,8,65980,14015,10197,67.0,14.0,0,9.1,0,0,"dense derivative rebuilt from placement with every spare flop on its tree's ungated net (D9): grt 0/0 overflow, setup at SS +14.0 ps, hold +9.1 ps; equivalence against synthesis decides all 72 spare flops and the pending row is removed (D10); sign-off open on mutants alone; every own check passes"

@@ -36,20 +36,20 @@ frm_1100,wire_length_um,755181
 frm_dense,bench_eop_commit_cycles_max,7
 frm_dense,bench_fab_segments_per_cycle,16
 frm_dense,bench_rx_blocks_per_cycle,8
-frm_dense,cell_area_um2,10173
+frm_dense,cell_area_um2,10196.8
 frm_dense,core_area_um2,33257.2
 frm_dense,die_area_um2,35436.5
 frm_dense,excepted_endpoints,5099
 frm_dense,exceptions,14
-frm_dense,hold_slack_ns,0.007928
+frm_dense,hold_slack_ns,0.009125
 frm_dense,max_delays_ns,3
 frm_dense,multicycles,1
 frm_dense,period_ns,1
-frm_dense,power_mw,96.5326
-frm_dense,setup_slack_ns,0.016784
+frm_dense,power_mw,96.2924
+frm_dense,setup_slack_ns,0.014036
 frm_dense,synth_cells,51353
 frm_dense,timed_endpoints,60922
-frm_dense,wire_length_um,665113
+frm_dense,wire_length_um,667672
 frm_eco1,bench_eop_commit_cycles_max,7
 frm_eco1,bench_fab_segments_per_cycle,16
 frm_eco1,bench_rx_blocks_per_cycle,8
