@@ -655,3 +655,130 @@ flops sit in the scan chains, so a chain of the derivative holds more flops
 than the same chain of revision 1.1, and the chains' lengths are given in
 the integration notes. In functional mode the spare cells have no effect
 at the ports or in the registers.
+
+13. Revision 1.2
+================
+
+Revision 1.2 gives firmware a bus fault for an access that no register
+serves, and a sticky record of it, ``ACCESS_ERROR``, so that a driver fault
+is seen when it is made. It changes the AHB-Lite slave alone. Ports, pins
+and every rule of sections 1 to 10 keep their revision 1.1 behaviour, apart
+from the registers and responses in the following table.
+
+=================  ===================================  ============================================
+Register or case   Revision 1.1                         Revision 1.2
+=================  ===================================  ============================================
+``ID``             ``0x46524D02``                       ``0x46524D03``
+illegal access     OKAY; a write is ignored and a read  two-cycle ERROR response; a write changes
+                   returns 0                            nothing and a read returns no data (0)
+``CONTROL``        bits 0 and 1 as in section 10;       bit 2: write 1 to clear ``ACCESS_ERROR``;
+                   reads 0                              bits 0 and 1 as in revision 1.1; any
+                                                        combination may be written together; reads
+                                                        0 with OKAY
+``STATUS``         bits 0 and 1; bits 31:2 read 0       bit 2: ``ACCESS_ERROR``; bits 0 and 1 as in
+                                                        revision 1.1; bits 31:3 read 0
+=================  ===================================  ============================================
+
+13.1 Illegal accesses
+---------------------
+
+An access is a transfer of ``ahb_htrans`` NONSEQ or SEQ with ``ahb_hsel``
+high, taken in an address phase with ``ahb_hready`` high. It is illegal in
+the following cases, with ``STAT_CHANNELS`` = 16.
+
+===========================================  ======================  ============
+Word address ``ahb_haddr[11:2]`` as a byte   Register                Illegal
+offset
+===========================================  ======================  ============
+``0x000``, ``0x004``, ``0x00C``              ``ID``, ``CONFIG``,     write
+                                             ``STATUS``
+``0x008``                                    ``CONTROL``             never
+``0x010`` to ``0x020``                       block counters          write
+``0x024`` to ``0x0FC``                       unmapped                read, write
+``0x100`` to ``0x100 + 16*STAT_CHANNELS +    counter sets 0 to       write
+0xC`` (``0x100`` to ``0x20C``)               ``STAT_CHANNELS``
+``0x100 + 16*(STAT_CHANNELS + 1)`` to        unmapped                read, write
+``0xFFC`` (``0x210`` to ``0xFFC``)
+===========================================  ======================  ============
+
+An illegal access ends with the two-cycle ERROR response of AHB-Lite:
+``ahb_hreadyout`` low and ``ahb_hresp`` high in the first cycle of its data
+phase, both high in the second. The master may cancel the transfer that
+follows. ``ahb_hrdata`` is 0 in both cycles. A legal access responds as in
+revision 1.1.
+
+13.2 Access error flag
+----------------------
+
+Every illegal access whose address phase the slave takes outside a fab
+reset sets ``ACCESS_ERROR``, also while the register port sees a core
+reset. The flag stays set until a ``CONTROL`` write with bit 2 set or a fab
+reset clears it. A core reset alone leaves it, and ``STATUS`` bit 2 reads it
+while the core is in reset. A ``CONTROL`` write with bit 2 set clears it
+also during a core reset. Bits 0 and 1 of the same write act as section 10
+gives, so bit 2 alone leaves every counter and ``OVERFLOW`` unchanged.
+
+In this section times are rising ``clk_fab`` edges. A ``STATUS`` read whose
+address phase is sampled at edge ``R`` returns in bit 2 the flag as it
+stood after edge ``R - 1``.
+
+- An illegal access whose address phase is sampled at edge ``A`` sets the
+  flag at ``A``. Its ERROR response occupies the cycles that end at
+  ``A + 1`` and ``A + 2``, so the next address phase is sampled at
+  ``A + 2`` at the earliest. A ``STATUS`` read sampled there is the first
+  that returns 1.
+- A ``CONTROL`` write with bit 2 set whose address phase is sampled at edge
+  ``W`` clears the flag at ``W + 1``, the edge that ends its data phase. A
+  read sampled at ``W + 1`` still returns 1, and the read sampled at
+  ``W + 2`` is the first that returns 0.
+- An illegal access sampled at ``W + 1``, the edge at which the clear takes
+  effect, leaves the flag set, so that no error goes unseen.
+
+==========================================  ==============================  ============
+From                                        First STATUS read that shows    Latency
+                                            the change
+==========================================  ==============================  ============
+illegal access sampled at ``A``             sampled at ``A + 2``            2 ``clk_fab``
+                                                                            cycles
+``CONTROL`` write with bit 2 sampled at     sampled at ``W + 2``            2 ``clk_fab``
+``W``                                                                       cycles
+==========================================  ==============================  ============
+
+13.3 Errors, clears and resets
+------------------------------
+
+The flag's outcome where an illegal access, a clear and a reset meet is
+given in the following table. The register port sees each reset from the
+edge at which it takes effect (sections 7.1 and 7.2).
+
+==============================================  ============================================
+Case                                            Outcome
+==============================================  ============================================
+illegal access sampled at ``W + 1``             set; every read returns 1
+illegal access sampled at ``W + 2`` or later    set again at that edge; the reads sampled at
+                                                ``W + 2`` up to the access return 0
+``CONTROL`` bits 0, 1 and 2 together            counters, ``OVERFLOW`` and ``ACCESS_ERROR``
+                                                cleared, each with its own timing
+illegal access during a core reset              ERROR response and the flag set; this
+                                                includes a write to a counter, which ends in
+                                                ERROR as in revision 1.0
+counter read during a core reset                ERROR response as in revision 1.0; the flag
+                                                is unchanged
+``CONTROL`` write with bit 2 during a core      the flag is cleared at ``W + 1``
+reset
+fab reset alone                                 the flag is 0 from the edge at which the
+                                                reset takes effect until the next illegal
+                                                access after the release
+transfer caught by a fab reset                  ERROR response after the release, as in
+                                                section 7.2; the flag is not set
+both resets                                     every access ends with OKAY and no data, as
+                                                in revision 1.0, and the flag is 0
+illegal access caught by a fab reset that a     OKAY with no data, and the flag is 0, because
+core reset then overlaps                        both resets return the slave to its ready
+                                                state
+first access after either reset alone           served as its class gives, with no wait
+                                                state but for a counter read
+==============================================  ============================================
+
+In shift mode the slave's flops, the flag's among them, are scan flops of
+the ``clk_fab`` chains, and the flag holds no meaning until a fab reset.
