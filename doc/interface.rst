@@ -684,7 +684,8 @@ illegal access     OKAY; a write is ignored and a read  two-cycle ERROR response
 
 An access is a transfer of ``ahb_htrans`` NONSEQ or SEQ with ``ahb_hsel``
 high, taken in an address phase with ``ahb_hready`` high. It is illegal in
-the following cases, with ``STAT_CHANNELS`` = 16.
+the following cases. The offsets in parentheses are those of the released
+block, whose ``STAT_CHANNELS`` is 8.
 
 ===========================================  ======================  ============
 Word address ``ahb_haddr[11:2]`` as a byte   Register                Illegal
@@ -696,9 +697,9 @@ offset
 ``0x010`` to ``0x020``                       block counters          write
 ``0x024`` to ``0x0FC``                       unmapped                read, write
 ``0x100`` to ``0x100 + 16*STAT_CHANNELS +    counter sets 0 to       write
-0xC`` (``0x100`` to ``0x20C``)               ``STAT_CHANNELS``
+0xC`` (``0x100`` to ``0x18C``)               ``STAT_CHANNELS``
 ``0x100 + 16*(STAT_CHANNELS + 1)`` to        unmapped                read, write
-``0xFFC`` (``0x210`` to ``0xFFC``)
+``0xFFC`` (``0x190`` to ``0xFFC``)
 ===========================================  ======================  ============
 
 An illegal access ends with the two-cycle ERROR response of AHB-Lite:
