@@ -1,0 +1,8 @@
+# ---------------------------------------------------------------------------
+# equiv_synth.mk    Synthesized netlist proved equal to the RTL
+# ---------------------------------------------------------------------------
+
+# gatesyn indents its declarations by two spaces and the layout netlist by
+# one, so the scan outputs come off a synthesized netlist by a sed script
+# of its own. It takes the place of EQUIV_PORTS.
+EQUIV_SYNTH_PORTS = $(FRM_ROOT)/tools/equiv_synth_ports.sed
