@@ -21,6 +21,7 @@ include flow/views.mk
 include scripts/eco_signoff.mk
 include flow/frm_1100.mk
 include flow/frm_dense.mk
+include flow/frm_dense_eco1.mk
 include scripts/spare_checks.mk
 
 SIGNOFF_CONFIG ?= signoff/frm.toml
