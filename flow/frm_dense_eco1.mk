@@ -72,3 +72,12 @@ $(DENSE_ECO_NAME)-xcheck: $(DENSE_ECO_SRC)/design.json
 	    echo $$? > $(DENSE_ECO_VERIFY_DIR)/xcheck/simulation.status; tail -3 $(DENSE_ECO_VERIFY_DIR)/xcheck/simulation.log
 	@[ "$$(cat $(DENSE_ECO_VERIFY_DIR)/xcheck/simulation.status)" = 0 ] && tail -1 $(DENSE_ECO_VERIFY_DIR)/xcheck/simulation.log | grep -q "^BENCH PASS" \
 	    && ! grep -q "BENCH FAIL" $(DENSE_ECO_VERIFY_DIR)/xcheck/simulation.log
+
+# The patched model's self-test, its vectors and access timelines, and its
+# bad cases, which it must reject
+.PHONY: $(DENSE_ECO_NAME)-model-test
+$(DENSE_ECO_NAME)-model-test: $(DENSE_ECO_SRC)/design.json
+	$(PYTHON) $(DENSE_ECO_SRC)/model/frm_model.py selftest
+	$(PYTHON) $(DENSE_ECO_SRC)/model/frm_model.py check $(DENSE_ECO_SRC)/tests/cases
+	$(PYTHON) $(DENSE_ECO_SRC)/model/frm_model.py check --reject $(DENSE_ECO_SRC)/tests/cases/model_bad
+	$(PYTHON) $(DENSE_ECO_SRC)/model/gen_vectors.py --seed $(VECTOR_SEED) --output $(DENSE_ECO_SRC)/tests/cases --check
