@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# frm_dense_eco1.mk    Revision 1.2 on the dense derivative: sources and checks
+# frm_dense_eco1.mk    Revision 1.2 on the dense derivative: sources, patch, checks
 # ---------------------------------------------------------------------------
 
 include $(FRM_ROOT)/tools/equiv_synth.mk
@@ -81,3 +81,173 @@ $(DENSE_ECO_NAME)-model-test: $(DENSE_ECO_SRC)/design.json
 	$(PYTHON) $(DENSE_ECO_SRC)/model/frm_model.py check $(DENSE_ECO_SRC)/tests/cases
 	$(PYTHON) $(DENSE_ECO_SRC)/model/frm_model.py check --reject $(DENSE_ECO_SRC)/tests/cases/model_bad
 	$(PYTHON) $(DENSE_ECO_SRC)/model/gen_vectors.py --seed $(VECTOR_SEED) --output $(DENSE_ECO_SRC)/tests/cases --check
+
+# ---------------------------------------------------------------------------
+# Metal-only patch on the spare cells
+# ---------------------------------------------------------------------------
+
+# The patch reads the derivative's routed layout and writes the ECO's own
+# results, reports and logs. The derivative's build is never written.
+DENSE_ECO_RESULTS   = $(DENSE_ECO_BUILD_DIR)/results/asap7/frm/base
+DENSE_ECO_REPORTS   = $(DENSE_ECO_BUILD_DIR)/reports/asap7/frm/base
+DENSE_ECO_LOGS      = $(DENSE_ECO_BUILD_DIR)/logs/asap7/frm/base
+DENSE_ECO_SPARES    = $(DENSE_ECO_BUILD_DIR)/spares
+DENSE_ECO_NETLIST   = $(DENSE_ECO_SYNTH_DIR)/frm_top.v
+DENSE_ECO_CORES    ?= 8
+DENSE_ECO_LEFS      = $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)
+DENSE_ECO_LIBERTY   = $(call orfs_value,LIB_FILES)
+DENSE_ECO_LAYOUT    = $(ORFS_MAKE) DESIGN_CONFIG=$(DENSE_CONFIG) WORK_HOME=$(DENSE_ECO_BUILD_DIR) \
+                      LOG_DIR=$(DENSE_ECO_LOGS) NUM_CORES=$(DENSE_ECO_CORES)
+
+.PHONY: $(DENSE_ECO_NAME)-spare-map $(DENSE_ECO_NAME)-spare-equiv $(DENSE_ECO_NAME)-spare-patch \
+        $(DENSE_ECO_NAME)-final $(DENSE_ECO_NAME)-routes $(DENSE_ECO_NAME)-timing
+
+# The flow's own rules name the same files when it runs in the ECO's
+# build folder, so these rules stand only outside it.
+ifneq ($(BUILD_DIR),$(DENSE_ECO_BUILD_DIR))
+
+# Spare cells of the derivative as routed, with their sites and trees
+$(DENSE_ECO_REPORTS)/base_spares.txt: $(DENSE_RESULTS)/6_final.def $(DENSE_REPORTS)/scan_chains.txt
+	mkdir -p $(@D)
+	$(PYTHON) $(FRM_ROOT)/scripts/spare_check.py --def $(DENSE_RESULTS)/6_final.def \
+	    --chains $(DENSE_REPORTS)/scan_chains.txt --list $@ > $(@D)/base_spare_check.txt
+
+# Change set, mapping onto spare kinds, proof over the named points and
+# spare assignment
+$(DENSE_ECO_NAME)-spare-map: $(DENSE_ECO_SPARES)/changes.tcl
+
+$(DENSE_ECO_SPARES)/changes.tcl: $(DENSE_ECO_NETLIST) $(DENSE_RESULTS)/6_final.v $(DENSE_RESULTS)/6_final.def \
+        $(DENSE_ECO_REPORTS)/base_spares.txt $(FRM_ROOT)/scripts/eco_spares.py
+	rm -rf $(DENSE_ECO_SPARES) && mkdir -p $(DENSE_ECO_SPARES)
+	$(PYTHON) $(FRM_ROOT)/scripts/eco_spares.py --layout $(DENSE_RESULTS)/6_final.v \
+	    --layout-def $(DENSE_RESULTS)/6_final.def --new $(DENSE_ECO_NETLIST) \
+	    --spares $(DENSE_ECO_REPORTS)/base_spares.txt --chains $(DENSE_REPORTS)/scan_chains.txt \
+	    --lef $(DENSE_ECO_LEFS) --liberty $(DENSE_ECO_LIBERTY) --work $(DENSE_ECO_SPARES)/proof \
+	    --changes $(DENSE_ECO_SPARES)/changes.tcl.new --netlist $(DENSE_ECO_SPARES)/spare_patch.v \
+	    --registers $(DENSE_ECO_SPARES)/registers.sed --report $(DENSE_ECO_SPARES)/patch.txt
+	mv $@.new $@
+
+# The routed netlist with the patch's connections proved equal to the
+# revision 1.2 RTL before the layout is touched. The proof pairs registers
+# by name, so its copy of the netlist gives the spare flop the new
+# register's name as well as losing the scan outputs. The proof writes its
+# mark only on a pass.
+DENSE_ECO_PORTS      = $(DENSE_ECO_SPARES)/equiv_ports.sed
+dense_eco_equiv      = $(MAKE) --no-print-directory BUILD=$(DENSE_ECO_BUILD) RTL_FILE_LIST=$(DENSE_ECO_SRC)/rtl/files.f \
+                       RESULTS=$(1) EQUIV_STAGE=$(2) EQUIV_PORTS=$(DENSE_ECO_PORTS) --assume-old=$(1)/$(2).odb equiv
+
+$(DENSE_ECO_NAME)-spare-equiv: $(DENSE_ECO_SPARES)/equiv.pass
+
+$(DENSE_ECO_SPARES)/equiv.pass: $(DENSE_ECO_SPARES)/changes.tcl
+	rm -f $@
+	cat $(EQUIV_PORTS) $(DENSE_ECO_SPARES)/registers.sed > $(DENSE_ECO_PORTS)
+	$(call dense_eco_equiv,$(DENSE_ECO_SPARES),spare_patch)
+	grep "$(EQUIV_VERDICT)" $(DENSE_ECO_BUILD_DIR)/equiv_spare_patch/$(EQUIV_REPORT_FILE) > $@
+
+# The final netlist proved equal to the revision 1.2 RTL in the same way
+.PHONY: $(DENSE_ECO_NAME)-equiv-final
+$(DENSE_ECO_NAME)-equiv-final: $(DENSE_ECO_RESULTS)/6_final.gds $(DENSE_ECO_SPARES)/equiv.pass
+	$(call dense_eco_equiv,$(DENSE_ECO_RESULTS),6_final)
+
+# The patch on a copy of the routed database, routed incrementally
+$(DENSE_ECO_NAME)-spare-patch: $(DENSE_ECO_RESULTS)/5_route.odb
+
+$(DENSE_ECO_RESULTS)/5_route.odb: $(DENSE_ECO_SPARES)/equiv.pass $(DENSE_RESULTS)/6_final.odb \
+        $(FRM_ROOT)/flow/eco_spares.tcl
+	rm -f $@
+	mkdir -p $(DENSE_ECO_RESULTS) $(DENSE_ECO_REPORTS) $(DENSE_ECO_LOGS)
+	cp $(DENSE_RESULTS)/5_route.sdc $(DENSE_ECO_RESULTS)/5_route.sdc
+	cp $(DENSE_REPORTS)/scan_chains.txt $(DENSE_ECO_REPORTS)/scan_chains.txt
+	SPARE_INPUT=$(DENSE_RESULTS)/6_final.odb SPARE_OUTPUT=$@ SPARE_CHANGES=$(DENSE_ECO_SPARES)/changes.tcl \
+	SPARE_REPORTS=$(DENSE_ECO_REPORTS) \
+	$(if $(wildcard /usr/bin/time),/usr/bin/time -v -o $(DENSE_ECO_REPORTS)/5_3_spares_time.txt) \
+	$(DENSE_ECO_LAYOUT) run RUN_SCRIPT=$(FRM_ROOT)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=5_3_spares
+	@sed -n '/^Cells added/,/^Router/p' $(DENSE_ECO_REPORTS)/5_3_spares.txt
+
+# Final database, DEF, netlist, parasitics and GDS, as the derivative's
+# flow writes them. Fill is not redone: the filler cells are base layers.
+$(DENSE_ECO_NAME)-final: $(DENSE_ECO_RESULTS)/6_final.gds
+
+$(DENSE_ECO_RESULTS)/6_final.gds: $(DENSE_ECO_RESULTS)/5_route.odb
+	$(DENSE_ECO_LAYOUT) CORNERS="slow fast" do-final
+	$(DENSE_ECO_LAYOUT) CORNERS="slow fast" do-gds
+
+# Nets whose wiring differs from the derivative's, split into those the
+# patch routed again and the others that the router moved
+$(DENSE_ECO_NAME)-routes: $(DENSE_ECO_RESULTS)/6_final.gds
+	$(PYTHON) $(FRM_ROOT)/scripts/route_changes.py --before $(DENSE_RESULTS)/6_final.def \
+	    --after $(DENSE_ECO_RESULTS)/6_final.def --patch $(DENSE_ECO_REPORTS)/5_3_spares.txt \
+	    --report $(DENSE_ECO_REPORTS)/route_changes.txt
+
+# Setup and hold in both modes at SS, TT and FF on the extracted result,
+# one corner a session, beside the derivative's on its own layout
+DENSE_ECO_TIMING    = $(DENSE_ECO_BUILD_DIR)/verify/timing
+DENSE_ECO_SESSIONS  = $(foreach layout,eco base,$(foreach mode,func shift,$(foreach corner,SS TT FF,$(layout)_$(mode)_$(corner))))
+
+$(DENSE_ECO_NAME)-timing: $(addprefix $(DENSE_ECO_TIMING)/,$(addsuffix .status,$(DENSE_ECO_SESSIONS)))
+	@for layout in eco base; do \
+	    echo "$$layout"; \
+	    for session in func_SS func_TT func_FF shift_SS shift_TT shift_FF; do \
+	        stem=$(DENSE_ECO_TIMING)/$${layout}_$$session; \
+	        if [ -s $$stem.txt ]; then cat $$stem.txt; else grep -h "^FAIL" $$stem.log || echo "FAIL $$session: no result, see $$stem.log"; fi; \
+	    done; \
+	done | tee $(DENSE_ECO_TIMING)/timing.txt
+	@! grep -q "^FAIL" $(DENSE_ECO_TIMING)/timing.txt
+	@[ -z "$$(grep -v '^0$$' $(addprefix $(DENSE_ECO_TIMING)/,$(addsuffix .status,$(DENSE_ECO_SESSIONS))))" ]
+
+$(DENSE_ECO_TIMING)/eco_%.status: $(DENSE_ECO_RESULTS)/6_final.gds
+	$(call spare_timing,$*,$(DENSE_ECO_RESULTS),$(DENSE_ECO_TIMING)/eco_$*)
+
+$(DENSE_ECO_TIMING)/base_%.status: $(DENSE_RESULTS)/6_final.spef $(DENSE_ECO_SPARES)/changes.tcl
+	$(call spare_timing,$*,$(DENSE_RESULTS),$(DENSE_ECO_TIMING)/base_$*)
+
+# One session: mode_corner, results folder, report stem. The cells that
+# the patch takes come from the change set, for the paths through them.
+$(DENSE_ECO_TIMING)/%.status: export SPARE_CHANGE_SET = $(DENSE_ECO_SPARES)/changes.tcl
+
+spare_timing = $(call timing_session,$(lastword $(subst _, ,$(1))),$(firstword $(subst _, ,$(1))),eco_spare_timing.tcl,$(3),propagated,$(2)/6_final.def,$(2)/6_final.spef)
+
+endif
+
+# ---------------------------------------------------------------------------
+# Checks on bad cases
+# ---------------------------------------------------------------------------
+
+DENSE_ECO_BAD        = $(DENSE_ECO_SPARES)/bad
+DENSE_ECO_BAD_LAYOUT = $(DENSE_ECO_SPARES)/bad_layout
+
+.PHONY: $(DENSE_ECO_NAME)-spare-equiv-bad $(DENSE_ECO_NAME)-spare-patch-bad
+
+ifneq ($(BUILD_DIR),$(DENSE_ECO_BUILD_DIR))
+
+# The proof must find the patched netlist not equivalent once the new
+# flop's data pin is left on its tie net.
+$(DENSE_ECO_NAME)-spare-equiv-bad: $(DENSE_ECO_SPARES)/equiv.pass
+	rm -rf $(DENSE_ECO_BAD) && mkdir -p $(DENSE_ECO_BAD)
+	read flop tie <<< "$$(awk '$$1 == "spare_take" && $$2 ~ /_flop$$/ { print $$2, $$3 }' $(DENSE_ECO_SPARES)/changes.tcl)"; \
+	awk -v flop=$$flop -v tie=$$tie '$$2 == flop { inside = 1 } \
+	    inside && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(" tie ")") } inside && /\);/ { inside = 0 } { print }' \
+	    $(DENSE_ECO_SPARES)/spare_patch.v > $(DENSE_ECO_BAD)/spare_patch_bad.v
+	diff $(DENSE_ECO_SPARES)/spare_patch.v $(DENSE_ECO_BAD)/spare_patch_bad.v > $(DENSE_ECO_BAD)/break.diff; \
+	test $$? -eq 1 || { echo "missed: the edit changed nothing"; exit 1; }
+	-$(call dense_eco_equiv,$(DENSE_ECO_BAD),spare_patch_bad)
+	@# make reports any failure as 2, so the checker's own exit is read from its verdict
+	grep -q "$(EQUIV_DIFFERENT)" $(DENSE_ECO_BUILD_DIR)/equiv_spare_patch_bad/$(EQUIV_REPORT_FILE) \
+	    || { echo "missed: the broken patch was not found not equivalent"; exit 1; }
+	@echo "broken patch found not equivalent as expected"
+
+# The layout script must refuse a spare whose inputs are not on the tie
+# net that the change set names for it, and write no database.
+$(DENSE_ECO_NAME)-spare-patch-bad: $(DENSE_ECO_SPARES)/changes.tcl
+	rm -rf $(DENSE_ECO_BAD_LAYOUT) && mkdir -p $(DENSE_ECO_BAD_LAYOUT)
+	awk '$$1 == "spare_take" && !done { $$3 = "spare_0_0_low"; done = 1 } { print }' \
+	    $(DENSE_ECO_SPARES)/changes.tcl > $(DENSE_ECO_BAD_LAYOUT)/changes.tcl
+	! SPARE_INPUT=$(DENSE_RESULTS)/6_final.odb SPARE_OUTPUT=$(DENSE_ECO_BAD_LAYOUT)/5_route.odb \
+	  SPARE_CHANGES=$(DENSE_ECO_BAD_LAYOUT)/changes.tcl SPARE_REPORTS=$(DENSE_ECO_BAD_LAYOUT) \
+	  $(DENSE_ECO_LAYOUT) LOG_DIR=$(DENSE_ECO_BAD_LAYOUT) run RUN_SCRIPT=$(FRM_ROOT)/flow/eco_spares.tcl \
+	  RUN_LOG_NAME_STEM=5_3_spares > $(DENSE_ECO_BAD_LAYOUT)/run.txt 2>&1
+	grep "FLW-0963" $(DENSE_ECO_BAD_LAYOUT)/run.txt
+	test ! -e $(DENSE_ECO_BAD_LAYOUT)/5_route.odb
+	@echo "bad change set refused as expected"
+
+endif

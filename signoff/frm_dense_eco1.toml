@@ -108,5 +108,29 @@ reason = "the segment that closes a packet after a core reset is always segment 
 # Frozen layout
 # ---------------------------------------------------------------------------
 
-# Reserved for the [frozen] table of the metal-only change, which starts
-# from the derivative's routed layout, and for the change's own targets.
+# Revision 1.2 is a metal-only change on the derivative's routed layout:
+# every cell, fill included, keeps its master, place and orientation, and
+# the ports, pins, pin order and outline stay those of the derivative. The
+# patch only reconnects spare cells, so no cell is added, removed, resized
+# or moved, and the nets routed again are the patch's 33 new nets, the nine
+# tie nets of the clusters it touches and the existing nets it taps.
+[frozen]
+start  = "build/frm_dense/results/asap7/frm/base/6_final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "revision 1.2 is made in the metal layers alone on the routed layout of release 1.3, with spare cells already in its base layers"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
