@@ -251,3 +251,34 @@ $(DENSE_ECO_NAME)-spare-patch-bad: $(DENSE_ECO_SPARES)/changes.tcl
 	@echo "bad change set refused as expected"
 
 endif
+
+# ---------------------------------------------------------------------------
+# Spare cells after the change
+# ---------------------------------------------------------------------------
+
+# The derivative's spare check on the changed layout, with the spares that
+# the change took marked: these must be off their tie nets, with every
+# input driven and every output read, and the rest as before.
+DENSE_ECO_SPARE_ARGS = --def $(DENSE_ECO_RESULTS)/6_final.def --chains $(DENSE_ECO_REPORTS)/scan_chains.txt \
+                       --used $(DENSE_ECO_SPARES)/changes.tcl
+
+.PHONY: $(DENSE_ECO_NAME)-spare-check $(DENSE_ECO_NAME)-spare-check-bad
+$(DENSE_ECO_NAME)-spare-check:
+	$(PYTHON) scripts/spare_check.py $(DENSE_ECO_SPARE_ARGS) --list $(DENSE_ECO_REPORTS)/spares.txt
+
+# A copy with one taken gate's input back on its tie net must fail on the
+# used item alone, naming that gate.
+$(DENSE_ECO_NAME)-spare-check-bad:
+	@mkdir -p $(DENSE_ECO_SPARES)/bad_spares
+	$(PYTHON) tests/cases/spare_used_bad/break.py --def $(DENSE_ECO_RESULTS)/6_final.def \
+	    --changes $(DENSE_ECO_SPARES)/changes.tcl --output $(DENSE_ECO_SPARES)/bad_spares/6_final.def \
+	    > $(DENSE_ECO_SPARES)/bad_spares/edit.txt || { cat $(DENSE_ECO_SPARES)/bad_spares/edit.txt; exit 1; }
+	! $(PYTHON) scripts/spare_check.py $(subst $(DENSE_ECO_RESULTS)/6_final.def,$(DENSE_ECO_SPARES)/bad_spares/6_final.def,$(DENSE_ECO_SPARE_ARGS)) \
+	    > $(DENSE_ECO_SPARES)/bad_spares/check.txt
+	@cat $(DENSE_ECO_SPARES)/bad_spares/edit.txt $(DENSE_ECO_SPARES)/bad_spares/check.txt
+	@failed="$$(sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(DENSE_ECO_SPARES)/bad_spares/check.txt | xargs)"; \
+	[ "$$failed" = "spare/used" ] || { echo "failed on: $$failed, expected: spare/used"; exit 1; }
+	@cell="$$(sed -n 's/^broken cell: //p' $(DENSE_ECO_SPARES)/bad_spares/edit.txt)"; \
+	grep -q "^FAIL spare/used: .*$$cell/[A-Z0-9]* still on a tie net" $(DENSE_ECO_SPARES)/bad_spares/check.txt || \
+	    { echo "the used item does not name $$cell"; exit 1; }
+	@echo "bad used-spare case failed as expected"

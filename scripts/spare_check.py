@@ -445,6 +445,52 @@ def check_trees(report, trees):
                 + (f", not traced to a functional clock: {listed(faulty)}" if faulty else ""))
 
 
+def read_used(path, spares):
+    """{spare cell: its cluster's tie net} from a change set's spare_take lines."""
+    used = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "spare_take":
+                if len(words) != 3:
+                    raise Unreadable(f"unparsed line of {path}: {line.strip()}")
+                used[words[1]] = words[2]
+    if not used:
+        raise Unreadable(f"{path} names no spare cell taken")
+    unknown = sorted(set(used) - spares)
+    if unknown:
+        raise Unreadable(f"cells taken that are not spares of the layout: {listed(unknown)}")
+    return used
+
+
+def check_used(report, layout, masters, used):
+    """Spare cells that a metal-only change took: off the tie net, every
+    input driven, every output read."""
+    faults = []
+    for name, tie_net in used.items():
+        master = masters[layout.cells[name][0]]
+        kind = kind_of(master.name)
+        for pin, direction in master.pins.items():
+            if pin in ("VDD", "VSS"):
+                continue
+            net = layout.pin_nets.get((name, pin))
+            if net == tie_net or (net and tied(layout, masters, name, pin)):
+                faults.append(f"{name}/{pin} still on a tie net")
+            elif direction == "INPUT" and (net is None or len(layout.nets[net]) < 2):
+                faults.append(f"{name}/{pin} open")
+            elif direction == "OUTPUT" and kind != "flop" and (net is None or len(layout.nets[net]) < 2):
+                faults.append(f"{name}/{pin} drives nothing")
+    counts = defaultdict(lambda: [0, 0])
+    for name in layout.cells:
+        if SPARE_NAME.match(name) and kind_of(layout.cells[name][0]) != "tie":
+            kind = re.match(r"([A-Z0-9]+?)x", layout.cells[name][0])[1]
+            counts[kind][0 if name in used else 1] += 1
+    summary = ", ".join(f"{kind} {taken}/{taken + left}" for kind, (taken, left) in sorted(counts.items()))
+    report.item("used", not faults,
+                f"{len(used)} spare cells taken by the change, used/all by kind: {summary}"
+                + (f", faults: {listed(faults)}" if faults else ""))
+
+
 def check_fixed(report, layout, spares):
     loose = [name for name in spares if layout.cells[name][1] != "FIXED"]
     report.item("fixed", not loose,
@@ -471,22 +517,24 @@ def check_chains(report, layout, masters, spares, path):
 # Main
 # ---------------------------------------------------------------------------
 
-def write_list(path, layout, spares, trees):
-    """One line for each spare cell, by cluster, with its lower-left corner, and
-    for each flop its tree, clock net and that tree's root."""
+def write_list(path, layout, spares, trees, used):
+    """One line for each spare cell, by cluster, with its lower-left corner,
+    whether a change took it, and for each flop its tree, clock net and that
+    tree's root."""
     def order(name):
         row, column, kind = SPARE_NAME.match(name).groups()
         return int(row), int(column), kind
 
     with open(path, "w") as handle:
         handle.write(f"{'Cell':<26} {'Master':<22} {'x (um)':>9} {'y (um)':>9} {'Orient':<6}"
-                     f" {'Tree':<9} {'Clock net':<28} Tree root\n")
+                     f" {'State':<6} {'Tree':<9} {'Clock net':<28} Tree root\n")
         for name in sorted(spares, key=order):
             master, _, (x, y), orient = layout.cells[name]
             net, root, gate, clock, fault = trees.get(name, ("", "", None, "", None))
             root = f"gated by {gate}" if gate else (fault or root or "")
+            state = "used" if name in used else "free"
             handle.write(f"{name:<26} {master:<22} {x:9.3f} {y:9.3f} {orient:<6}"
-                         f" {clock or '':<9} {net or '':<28} {root}\n")
+                         f" {state:<6} {clock or '':<9} {net or '':<28} {root}\n")
 
 
 def main():
@@ -495,6 +543,7 @@ def main():
     parser.add_argument("--chains", help="the flow's scan chain report")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's)")
     parser.add_argument("--list", help="file to write every spare cell into, with its master, site, and a flop's tree and clock net")
+    parser.add_argument("--used", help="change set of a metal-only change: its spare_take lines name the spare cells it took")
     options = parser.parse_args()
 
     report = Report()
@@ -516,12 +565,15 @@ def main():
             check_spread(report, layout, masters, clusters, zones)
             check_zones(report, layout, masters, spares, zones)
             check_fixed(report, layout, spares)
-            check_connections(report, layout, masters, spares)
+            used = read_used(options.used, spares) if options.used else {}
+            check_connections(report, layout, masters, spares - set(used))
+            if used:
+                check_used(report, layout, masters, used)
             trees = flop_trees(layout, masters, spares)
             check_trees(report, trees)
             check_chains(report, layout, masters, spares, options.chains)
             if options.list:
-                write_list(options.list, layout, spares, trees)
+                write_list(options.list, layout, spares, trees, used)
     except (Unreadable, OSError, ValueError, IndexError, KeyError, ZeroDivisionError) as error:
         report.item("read", False, f"{type(error).__name__}: {error}")
 
