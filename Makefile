@@ -48,7 +48,8 @@ signoff-early: place
 
 # Three lanes run side by side: the function checks of both releases, the
 # layouts of release 1.0 and of the dense derivative through placement,
-# and the grade's. Each lane keeps to its own sources and build folders,
+# and the grade's, followed by the revision 1.2 copy's model, bench and
+# reset simulation and the equivalence of its synthesized netlist. Each lane keeps to its own sources and build folders,
 # and the patched copies are made before any starts.
 CI_FUNCTION_STEPS = model-test \
                     signoff-function \
@@ -83,10 +84,14 @@ CI_GRADE_STEPS    = $(GRADE_NAME)-function \
                     $(GRADE_NAME)-phase-runs \
                     $(GRADE_NAME)-phase-runs-bad \
                     $(GRADE_NAME)-phase-copies \
-                    $(GRADE_NAME)-phase-copies-bad
+                    $(GRADE_NAME)-phase-copies-bad \
+                    $(DENSE_ECO_NAME)-model-test \
+                    $(DENSE_ECO_NAME)-bench \
+                    $(DENSE_ECO_NAME)-xcheck \
+                    $(DENSE_ECO_NAME)-equiv-rtl
 
 .PHONY: test test-function test-layout test-grade
-test: $(ECO_SRC)/design.json $(GRADE_SRC)/design.json $(DENSE_SRC)/design.json
+test: $(ECO_SRC)/design.json $(GRADE_SRC)/design.json $(DENSE_SRC)/design.json $(DENSE_ECO_SRC)/design.json
 	$(MAKE) --no-print-directory -j 3 --output-sync=target test-function test-layout test-grade
 
 test-function:

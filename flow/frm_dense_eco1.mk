@@ -282,3 +282,78 @@ $(DENSE_ECO_NAME)-spare-check-bad:
 	grep -q "^FAIL spare/used: .*$$cell/[A-Z0-9]* still on a tie net" $(DENSE_ECO_SPARES)/bad_spares/check.txt || \
 	    { echo "the used item does not name $$cell"; exit 1; }
 	@echo "bad used-spare case failed as expected"
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+# The derivative's checks run on the changed layout and the copy's sources,
+# at the same 60% and with the same configurations. The starting
+# utilization is that of the copy's synthesized netlist, since the patched
+# results hold no netlist of the flow's synthesis stage. The reset run has
+# a folder of its own beside that of the copy's xcheck run.
+DENSE_ECO_CHECK_MAKE = $(MAKE) --no-print-directory \
+                       BUILD=$(DENSE_ECO_BUILD) \
+                       RTL_FILE_LIST=$(DENSE_ECO_SRC)/rtl/files.f \
+                       FLOW_CONFIG=$(DENSE_CONFIG) \
+                       FLOW_SDC=$(DENSE_SDC) \
+                       SHIFT_SDC=$(DENSE_SHIFT_SDC) \
+                       NUM_CORES=$(DENSE_ECO_CORES) \
+                       VERIFY_STAGE=6_final \
+                       VERIFY_SYNTH=$(DENSE_ECO_NETLIST) \
+                       FLOORPLAN_DEF=$(DENSE_ECO_RESULTS)/6_final.def \
+                       FLOORPLAN_CHAINS=$(DENSE_ECO_REPORTS)/scan_chains.txt \
+                       FLOORPLAN_CONFIGS="flow/config.mk flow/config_dense.mk" \
+                       FLOORPLAN_UTILIZATION=60 \
+                       CELL_UTILIZATION=60 \
+                       HOLD_REPORT_ARGS=--exception-count \
+                       PROOF_ROOT=$(DENSE_ECO_SRC) \
+                       PHASE_RTL_LIST=$(DENSE_ECO_SRC)/rtl/files.f \
+                       XCHECK_DIR=$(DENSE_ECO_VERIFY_DIR)/reset_xcheck \
+                       VIEW_LAYOUT=
+
+DENSE_ECO_CHECKS     = reset-xcheck scan-sim scan-order scan-order-bad scan-flush scan-flush-bad \
+                       clock-measure hold-report hold-count-written-bad cell-targets check-floorplan \
+                       phase-copies layout-views
+DENSE_ECO_CHECK_STEPS = $(addprefix $(DENSE_ECO_NAME)-,$(DENSE_ECO_CHECKS) spare-check spare-check-bad equiv-final)
+
+.PHONY: $(addprefix $(DENSE_ECO_NAME)-,$(DENSE_ECO_CHECKS))
+$(addprefix $(DENSE_ECO_NAME)-,$(DENSE_ECO_CHECKS)): $(DENSE_ECO_NAME)-%: $(DENSE_ECO_SRC)/design.json
+	$(DENSE_ECO_CHECK_MAKE) $*
+
+# The checks take the layout as built. The proof of the final netlist
+# names the patch and final stages as prerequisites, so the run stops
+# first if any of them is out of date.
+.PHONY: signoff-own-$(DENSE_ECO_NAME)
+signoff-own-$(DENSE_ECO_NAME):
+	@$(MAKE) --no-print-directory --question $(DENSE_ECO_RESULTS)/6_final.gds \
+	    || { echo "FAIL $(DENSE_ECO_NAME)/layout: the final layout is missing or out of date, see make $(DENSE_ECO_NAME)-final"; exit 1; }
+	scripts/run_steps.sh $(DENSE_ECO_CHECK_STEPS)
+
+# ---------------------------------------------------------------------------
+# Flow stages in the ECO's build folder
+# ---------------------------------------------------------------------------
+
+# In a make of the ECO's build folder, as the checks above run it, every
+# stage of the flow from the floorplan on stops with an error, so that no
+# target lays out the copy afresh over the patched results. Synthesis
+# stays for the copy's sources alone, whose netlist is the reference.
+DENSE_ECO_FLOW_STAGES = floorplan place checks cts route eco final
+
+ifeq ($(BUILD_DIR),$(DENSE_ECO_BUILD_DIR))
+ifneq ($(abspath $(RTL_FILE_LIST)),$(abspath $(DENSE_ECO_SRC)/rtl/files.f))
+DENSE_ECO_FLOW_STAGES += synth
+endif
+
+$(foreach stage,$(DENSE_ECO_FLOW_STAGES),$(STAMP_DIR)/$(stage).sha): $(DENSE_ECO_NAME)-flow-stop
+
+.PHONY: $(DENSE_ECO_NAME)-flow-stop
+$(DENSE_ECO_NAME)-flow-stop:
+	@echo "FAIL $(DENSE_ECO_NAME)/flow: $(DENSE_ECO_BUILD) takes its layout from make $(DENSE_ECO_NAME)-final alone"
+	@exit 1
+endif
+
+# The sign-off command's bench on the copy, for CI
+.PHONY: $(DENSE_ECO_NAME)-bench
+$(DENSE_ECO_NAME)-bench: $(DENSE_ECO_SRC)/design.json
+	signoff run signoff/$(DENSE_ECO_NAME).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(DENSE_ECO_NAME)_bench
