@@ -542,8 +542,16 @@ a failing case, and the plan was changed.
      - ``make frm_dense-equiv`` in CI and ``make frm_dense-equiv-final`` on
        the routed netlist in the sign-off, both proved equal to the RTL
 
-Every covering check above passed in run ``dense4`` and again in the
-release run ``rel13`` from a clean checkout.
+Every covering check above passed in runs ``dense4`` and ``dense5`` and
+again in the release runs ``rel13`` and ``rel13b`` from a clean checkout.
+
+The review found the following sound. The outline lies on the row and site
+grid, exactly 2:1, at 35,436 um2. The 1,919 pins stand at 0.1346 um, 0.269
+um on each layer (5.6 M5 or 4.2 M7 tracks), and the output pins span
+170.0 um. The row fits with 2 um to spare at the east end. Placed
+utilization is about 66% (65.2% in run ``dense4``), and the static IR drop
+stays well within 3% with a row current about 1.4 times that of release
+1.0 (1.24% in run ``dense4``, against the review's estimate of about 0.8%).
 
 A reading of the first layout, that of run ``dense4`` and of the release
 run ``rel13``, found one design fault and one gap in the diagnosis of the
@@ -601,11 +609,78 @@ equivalence item, each shown with a failing case.
        layout (6 of 6 items) and the whole sign-off of run ``dense5``; the
        table of the 15 and of decided spare flops in ``runs/dense5.rst``
 
-The review found the following sound. The outline lies on the row and site
-grid, exactly 2:1, at 35,436 um2. The 1,919 pins stand at 0.1346 um, 0.269
-um on each layer (5.6 M5 or 4.2 M7 tracks), and the output pins span
-170.0 um. The row fits with 2 um to spare at the east end. Placed
-utilization is about 66% (65.2% in run ``dense4``), and the static IR drop
-stays well within 3% with a row current about 1.4 times that of release
-1.0 (1.24% in run ``dense4``, against the review's estimate of about 0.8%).
+8. Review of revision 1.2
+=========================
 
+Revision 1.2, the access errors of the AHB-Lite slave as a metal-only
+change on the derivative's routed layout, was reviewed by working cases
+through the patch and its sign-off, with the requirements and the plan.
+Each finding below was shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A1
+     - ``ahb_hwdata[2]`` is an unread input of the derivative, so it has no
+       port buffer, and the synthesized cones that the patch maps hold
+       none. The clear gate would hang on the pin's net, and the sign-off's
+       port-buffer item would fail. Revision 1.1 met the same case on bit
+       1 with an added buffer, which a metal-only change cannot add.
+     - high
+     - The spare buffer of the nearest cluster (``spare_0_17_buffer``)
+       becomes the port buffer, and the port leaves the unread-input list
+       of the ECO's configuration.
+     - The sign-off of ``frm_dense_eco1`` (structure and electrical items
+       passed in run ``eco12a``); the spare check's used item
+   * - A2
+     - Each cluster's tie net is ``dont_touch``, so moving a spare pin off
+       it stops the script, and once cleared the tie net's routed stub
+       stays on the moved pin and shorts the new signal to the tie.
+     - low
+     - For each touched cluster the tie net's ``dont_touch`` is cleared,
+       the pins are moved, the tie net is routed again with the changed
+       nets and set back. A change set that names the wrong tie net is
+       refused.
+     - LVS and DRC of the ECO's sign-off; the nets routed again, counted
+       (70, and 2 other nets moved); ``make
+       frm_dense_eco1-spare-patch-bad``; the spare check's used item with
+       its bad case
+   * - A3
+     - The plan's own slack target (the derivative's slack within the
+       uncertainty) would accept -2.1 ps of hold at FF in shift mode and
+       -43 ps of setup on ``clk_fab``, a relaxed bar.
+     - low
+     - The locked bar of 0 or more at every endpoint, in both modes at SS,
+       TT and FF, and the record gives each worst slack beside the
+       derivative's.
+     - The sign-off's slack item of ``frm_dense_eco1`` and ``make
+       frm_dense_eco1-timing``
+   * - A4
+     - An illegal access caught by a fab reset that a core reset then
+       overlaps ends with OKAY, because both resets return the slave to its
+       ready state. The plan said every such transfer ends in ERROR.
+     - low
+     - The interface specification, section 13.3, gives that case as OKAY
+       with no data and the flag at 0, as in revision 1.0.
+     - The test ``access_both_resets`` of the revision 1.2 test patch
+       (run ``core_reset``)
+
+The reader also worked through and found sound: setup on the
+AHB-Lite inputs through the spare levels, hold at FF on the new paths from
+the 40 ps minimum input delay, the used flop's tree and chain, set and
+clear at the same edge, back-to-back and pipelined transfers, an illegal
+access during a core reset, and the first access after each reset alone.
+The kit's LEFs carry no antenna rules, so antenna repair is not expected on
+the changed nets.
+
+The reader counted 9 clusters, 81 gates, within 30 um of the slave. In the
+layout 6 clusters lie within 30 um of the slave's registers and 3 more
+within 38 um, and the patch took 5 NAND2 and NOR2 gates from those three,
+since the nearer six hold 6 of each against 9 NAND2 and 8 NOR2 needed
+(run ``eco12a``). Timing was met with them.

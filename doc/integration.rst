@@ -393,7 +393,7 @@ Hold buffers                        344.2 um2, 3.43%  368.6 um2, 3.62%
 SLVT cells                          4.2%              4.9%
 Synthesized cells                   51,353            51,438
 Placed cells                        64,487            64,946
-Standard-cell area                  10,029 um2        10,173 um2
+Standard-cell area                  10,029 um2        10,197 um2
 EOP to commit                       7 cycles, 7 ns    7 cycles, 6.4 ns
 Power (E)                           97.5 mW           108.4 mW
 Static IR drop (E)                  0.55%             1.32%
@@ -410,7 +410,7 @@ positions and the placement are its own, so it is not a drop-in replacement
 for release 1.1 in the same place of the chip. The sign-off command's
 frozen check finds its ports and pin order equal to those of the routed
 release 1.1. The figures in this section come from its sign-off run
-``dense4``, repeated by the release run ``rel13``.
+``dense5``, repeated by the release run ``rel13b`` of release 1.3.
 
 12.1 Outline and pins
 ---------------------
@@ -454,10 +454,10 @@ on ``clk_fab``, below ``u_fab_clock_mux.u_mux`` (placed net ``_015024_``).
 In the routed layout each is on a leaf net of that tree, such as
 ``clknet_leaf_N__015024_``, with clock buffers alone between it and the
 clock select. The ``clk_fab`` spare flops are those of clusters 0_4 to
-0_8, 1_8 to 1_12, 2_11, 2_12, 2_15 and 2_16, nearest the gearbox; the
+0_8, 1_8 to 1_12, 2_11, 2_12, 2_15 and 2_16, nearest the gearbox. The
 clusters beside the AHB-Lite slave, 0_16, 0_17, 1_16 and 1_17, hold
-``clk_core`` flops, and the nearest free-running ``clk_fab`` spare flops
-to the slave are those of clusters 2_15 and 2_16. The clusters lie on the following grid points, each named ``spare_R_C`` by its
+``clk_core`` flops, and the free-running ``clk_fab`` spare flops nearest
+the slave are those of clusters 2_15 and 2_16. The clusters lie on the following grid points, each named ``spare_R_C`` by its
 row R and column C, with every cell named ``spare_R_C_`` and its kind.
 
 ======  =================  =======  ============================
@@ -481,9 +481,9 @@ spare flop must keep it in its chain or restitch the chain around it.
 -----------------------------
 
 The clocks, resets, port budgets and test of sections 3 to 6 hold as they
-stand. The tree arrivals at the crossing registers were 5.8 ps apart at SS,
-2.0 ps at TT and 0.1 ps at FF, and the insertion delay at SS was 254.2 ps
-on ``clk_core`` and 232.3 ps on ``clk_fab``. The chains of run ``dense4``,
+stand. The tree arrivals at the crossing registers were 6.7 ps apart at SS,
+6.5 ps at TT and 6.2 ps at FF, and the insertion delay at SS was 252.3 ps
+on ``clk_core`` and 242.8 ps on ``clk_fab``. The chains of run ``dense5``,
 spare flops included, are listed below.
 
 ======  ============  =======  ============  ===========
@@ -515,18 +515,18 @@ Figure                              Revision 1.1      Dense derivative
 ==================================  ================  ================
 Die                                 290.520 x         266.220 x
                                     145.260 um        133.110 um
-Setup slack, func, SS               +23.0 ps          +16.8 ps
-Hold slack, FF                      +9.6 ps           +7.9 ps
-``clk_core`` insertion, SS          266.8 ps          254.2 ps
-``clk_fab`` insertion, SS           247.0 ps          232.3 ps
-``clk_core`` skew, SS               50.2 ps           45.2 ps
-``clk_fab`` skew, SS                23.5 ps           15.2 ps
-Crossing arrivals apart, SS         1.6 ps            5.8 ps
-Hold buffers                        344.2 um2, 3.43%  341.5 um2, 3.36%
-SLVT cells                          4.2%              5.8%
-Placed cells                        64,487            65,718
+Setup slack, func, SS               +23.0 ps          +14.0 ps
+Hold slack, FF                      +9.6 ps           +9.1 ps
+``clk_core`` insertion, SS          266.8 ps          252.3 ps
+``clk_fab`` insertion, SS           247.0 ps          242.8 ps
+``clk_core`` skew, SS               50.2 ps           31.3 ps
+``clk_fab`` skew, SS                23.5 ps           13.9 ps
+Crossing arrivals apart, SS         1.6 ps            6.7 ps
+Hold buffers                        344.2 um2, 3.43%  379.3 um2, 3.72%
+SLVT cells                          4.2%              4.8%
+Placed cells                        64,487            65,980
 Standard-cell area                  10,029 um2        10,173 um2
 Longest chain                       887               893
-Power (E)                           97.5 mW           96.5 mW
-Static IR drop (E)                  0.55%             1.24%
+Power (E)                           97.5 mW           96.3 mW
+Static IR drop (E)                  0.55%             0.74%
 ==================================  ================  ================

@@ -1536,11 +1536,14 @@ channels and left tracks over, so it was not kept. The margin is thin: in
 one run the partial blockages were removed right after placement, and the
 route after repair then had one track over in the band.
 
-No RTL change was needed. The placed layout kept +12.9 ps of setup at SS
-with ideal clocks, at the scan input of the phase sampler, and the worst
-functional paths, the packer's write data from its broadcast registers,
-kept +94.0 ps. The following table gives the figures of the sign-off run
-``dense4``, which the release run ``rel13`` gave again from a clean
+No RTL change was needed. In run ``dense3`` the placed layout kept
++12.9 ps of setup at SS with ideal clocks, at the scan input of the phase
+sampler, and the worst functional paths, the packer's write data from its
+broadcast registers, kept +94.0 ps. Connecting the spare flops to the
+ungated nets (section 16.4) left the placement as it was and the global
+routes free of overflow, with the channels at 42.0 to 44.5% (run
+``dense5``). The following table gives the figures of the sign-off run
+``dense5``, which the release run ``rel13b`` gave again from a clean
 checkout.
 
 ======================================  ==============================
@@ -1548,23 +1551,24 @@ Figure                                  Dense derivative
 ======================================  ==============================
 Synthesized cells, area                 51,353, 8,043.6 um2
 Starting utilization                    60.08%
-Placed cells, utilization with macros   60,060, 65.2%
-Routed cells, standard-cell area        65,718, 10,173.05 um2
-Utilization of the routed core          66.5% with the macros
-Setup slack, func, SS                   +16.8 ps
-Hold slack, FF                          +7.9 ps
-``clk_core`` insertion and skew, SS     254.2 ps, 45.2 ps
-``clk_fab`` insertion and skew, SS      232.3 ps, 15.2 ps
-Crossing arrivals apart, SS             5.8 ps
-Hold buffers                            341.48 um2, 3.36%
-SLVT cells                              5.8%
+Placed cells, utilization with macros   59,902, 65.2%
+Routed cells, standard-cell area        65,980, 10,196.80 um2
+Utilization of the routed core          67.0% with the macros
+Setup slack, func, SS                   +14.0 ps
+Hold slack, FF                          +9.1 ps
+``clk_core`` insertion and skew, SS     252.3 ps, 31.3 ps
+``clk_fab`` insertion and skew, SS      242.8 ps, 13.9 ps
+Crossing arrivals apart, SS             6.7 ps
+Hold buffers                            379.27 um2, 3.72%
+SLVT cells                              4.8%
 Longest chain                           893 flops
 ======================================  ==============================
 
-The hold buffers split into 0.12 um2 of crossing class, 29.96 um2 of
-macro, 117.98 um2 of scan and 193.42 um2 of other. The two crossing-class
-buffers were added by the post-route ECO for shift mode at FF, where two
-crossing registers had 1.2 and 2.9 ps of hold slack. In functional mode
+The hold buffers split into 0.06 um2 of crossing class, 84.77 um2 of
+macro, 115.95 um2 of scan and 178.49 um2 of other. The one crossing-class
+buffer was added by the post-route ECO for shift mode at FF, where a
+crossing register had 7.3 ps of hold slack against the ECO's 10 ps
+margin. In functional mode
 the multicycle hold takes the crossings, and it selects the netlist's
 1,295 crossing registers at SS, TT and FF.
 
@@ -1574,7 +1578,7 @@ the multicycle hold takes the crossings, and it selects the netlist's
 The derivative runs the checks of release 1.0 on its final layout and
 sources at its own utilization and outline, and adds checks for its own
 hazards. The following table lists them with their results in run
-``dense4``.
+``dense5``, which the release run ``rel13b`` gave again.
 
 ==============================================  ======================================  ==========================================
 Check                                           Make target                             Result
@@ -1585,16 +1589,17 @@ stitched order                                  ``frm_dense-scan-order``,       
                                                 ``frm_dense-scan-order-bad``
 flush of every chain, spares included,          ``frm_dense-scan-flush``,               lengths equal to the flop counts, 847 to
 measured length against the flop count          ``frm_dense-scan-flush-bad``            893
-clock insertion, skew and crossing arrivals     ``frm_dense-clock-measure``             ``clk_core`` 254.2 ps and 45.2 ps,
-                                                                                        ``clk_fab`` 232.3 ps and 15.2 ps,
-                                                                                        crossing 5.8 ps apart (SS)
-hold buffers by class at SS, TT and FF, with    ``frm_dense-hold-report``,              341.48 um2, 3.36%, crossing 0.12 um2,
+clock insertion, skew and crossing arrivals     ``frm_dense-clock-measure``             ``clk_core`` 252.3 ps and 31.3 ps,
+                                                                                        ``clk_fab`` 242.8 ps and 13.9 ps,
+                                                                                        crossing 6.7 ps apart (SS)
+hold buffers by class at SS, TT and FF, with    ``frm_dense-hold-report``,              379.27 um2, 3.72%, crossing 0.06 um2,
 the multicycle hold's register count            ``frm_dense-hold-count-written-bad``    1,295 registers at each corner
-cells, SLVT, outline, utilization, chains       ``frm_dense-cell-targets``              SLVT 5.8%, start 60.1%, longest chain 893
+cells, SLVT, outline, utilization, chains       ``frm_dense-cell-targets``              SLVT 4.8%, start 60.1%, longest chain 893
 floorplan, pins and utilization at 60%          ``frm_dense-check-floorplan``,          pass, 60.1%
                                                 ``frm_dense-utilization-bad``
-spare clusters, their spread and connections    ``frm_dense-spare-check``,              72 clusters, 96.6 um2, 0.96%, 69 of 69
-                                                ``frm_dense-spare-check-bad``           allowed grid points
+spare clusters, their spread, connections and   ``frm_dense-spare-check``,              72 clusters, 96.6 um2, 0.96%, 69 of 69
+each spare flop's tree                          ``frm_dense-spare-check-bad``           allowed grid points, 72 of 72 spare flops
+                                                                                        on ungated nets
 phase enable copies against the checker         ``frm_dense-phase-copies``              pass, one copy
 equivalence of the placed and routed netlists   ``frm_dense-equiv``,                    pass, both
 with the RTL                                    ``frm_dense-equiv-final``
@@ -1609,30 +1614,36 @@ multicycle hold in the constraints as the timer writes them out. Its bad
 case cuts the hold of the captured transfers from a copy of the
 constraints, and the count must then fall short of the crossing registers.
 
-The sign-off command passed every check in run ``dense4`` but mutants and
-equivalence against synthesis. The testbench passed 16 of 16 items, and
-the frozen check found the ports and pin order equal to those of the routed
-release 1.1. DRC, LVS, the RTL, gate-level and coverage checks, crossings,
-the electrical checks and static IR drop passed too. The slack in ps is
-given in the following table.
+The spare check traces each spare flop's clock pin back through the
+tree's buffers and inverters and fails on a clock gate, and its bad case
+moves one spare flop to a clock gate's output net.
+
+The sign-off command passed every check in run ``dense5`` but mutants. The
+testbench passed 16 of 16 items, the frozen check found the ports and pin
+order equal to those of the routed release 1.1, and the equivalence check
+against synthesis decided all 72 spare flops. DRC, LVS, the RTL,
+gate-level and coverage checks, crossings, the electrical checks and
+static IR drop passed too. The slack in ps is given in the following
+table.
 
 =====  ========  ========  ========  ========  ========  ========
 Slack  func SS   func TT   func FF   shift SS  shift TT  shift FF
 =====  ========  ========  ========  ========  ========  ========
-Setup  +16.8     +29.6     +35.5     +840.2    +897.5    +928.4
-Hold   +30.8     +18.7     +8.9      +20.1     +18.7     +7.9
+Setup  +14.0     +27.5     +35.5     +833.7    +892.6    +925.2
+Hold   +22.5     +19.2     +9.1      +14.9     +19.2     +9.1
 =====  ========  ========  ========  ========  ========  ========
 
 The mutant draw catches 25 of 30 against a bar of 26, with the five
 survivors of revision 1.1 (3, 9, 12, 24 and 27), and the project's property
 checks prove on the derivative's copy of the sources that each changes no
-output. The equivalence check against synthesis leaves 15 of the 72 spare
-flops undecided, because each drives the scan input of the next flop of its
-chain. With those scan outputs cut in a scratch copy of the layout the
-check passes, the command's rtl check decides every spare flop against the
-RTL, and the project's equivalence checks prove the placed and routed
-netlists equal to the RTL. Both items stand in ``signoff/pending`` as items
-of the sign-off command, and the derivative is not signed off.
+output. The item stands in ``signoff/pending`` as an item of the sign-off
+command, so release 1.3 is not signed off.
+
+On the first layout (runs ``dense4`` and ``rel13``) 36 spare flops hung on
+gated clock nets, and the equivalence check against synthesis left 15 of
+them undecided, all behind the gearbox's entry gates or lane decode's data
+gate. With every spare flop on the ungated net of its tree the check
+decides all 72 (design review, D9 and D10).
 
 16.7 Build and sign-off
 -----------------------
@@ -1663,3 +1674,135 @@ The constraints are those of release 1.1, ``constraints/frm_func.sdc`` and
 placement, its placed floorplan and spare checks with the spares' bad case,
 the utilization checks' bad case, its equivalence check and its early
 sign-off in the lane of release 1.0's layout.
+
+17. Revision 1.2 on the dense derivative
+========================================
+
+Revision 1.2 gives firmware a bus fault for an access that no register
+serves and a sticky record of it, ``ACCESS_ERROR``. It changes the AHB-Lite
+slave alone and is made as a metal-only change on the routed layout of the
+dense derivative, release 1.3, in the level ``frm_dense_eco1``: no cell of
+the base layers is added, removed, moved or resized, and the change uses
+the derivative's spare cells. The interface specification, section 13,
+gives the function and its exact times. The RTL and test changes are
+patches in ``eco/rev12/``, which make applies to a copy of the sources
+after those of revision 1.1.
+
+17.1 Logic
+----------
+
+The change adds three terms to ``frm_ahb`` on ``clk_fab``. An access is
+illegal when its word is unmapped (a core-register word that is no
+counter) or when it writes any word but ``CONTROL``. An illegal address
+phase sends the ready state to the first ERROR state, as a core-register
+access during a core reset already does. ``ACCESS_ERROR`` is one flop with
+no reset pin, since it is taken from a spare scan flop. Its next state is
+the set term, or the old value without the clear, forced to 0 by the fab
+reset in gates.
+
+=================  =========================================================
+Term               Logic
+=================  =========================================================
+illegal            unmapped, or ``ahb_hwrite`` and not ``CONTROL``
+set                ready or second ERROR state, address phase, illegal
+clear              ``CONTROL`` write in its data phase, ``ahb_hwdata[2]``
+flag, next state   not fab reset, and set or flag without clear
+read data          ``STATUS`` bit 2 the flag; ``ID`` bit 0 is 1
+=================  =========================================================
+
+The copy synthesized by the frozen script has 51,162 cells and 13,944
+flops, and it is proved equal to its RTL (``make
+frm_dense_eco1-equiv-rtl``). Synthesis rebuilds the four state registers'
+cones whole, 66 gates against revision 1.1's netlist, so the patch is not
+copied from it.
+
+17.2 Patch
+----------
+
+The patch script compares the revision 1.2 netlist with the routed
+netlist at every register and port, 16,464 endpoints. Six endpoints of
+``u_ahb`` change (``state[0]``, ``state[1]``, ``ready_register``,
+``error_register``, ``read_data[0]`` and ``read_data[2]``) and one register
+is new. Each changed endpoint keeps its old logic, whose output net is an
+input of the patch, and the patch adds only the difference: the new next
+state of a state register is its old one with the shared set term ORed in
+or masked out, and each read data bit gains one term. Internal nets of the
+routed layout that agree by value with nets of the new netlist are taken as
+inputs, each pairing proved over the named points of the cone. The patch
+is then 33 gates of the spare kinds and the flop. The following table
+gives the gates by type against the spares near the slave, whose registers
+lie at x 236 to 261 um, y 2 to 5 um. The clusters of grid rows 0 and 1,
+columns 15 to 17, lie within 30 um of them, and those of row 2 within 38
+um.
+
+=========  =====  ====================  ====================  ===========
+Type       Patch  Rows 0 and 1          Rows 0 to 2           Left in the
+                  (6 clusters)          (9 clusters)          layout
+=========  =====  ====================  ====================  ===========
+INV        6      12                    18                    138
+BUF        1      6                     9                     71
+NAND2      9      6                     9                     63
+NOR2       8      6                     9                     64
+AO22       5      6                     9                     67
+AOI22      0      6                     9                     72
+OA22       2      6                     9                     70
+OAI22      2      6                     9                     70
+scan flop  1      0 on ``clk_fab``      2 on ``clk_fab``      71
+=========  =====  ====================  ====================  ===========
+
+The nearer six clusters hold too few NAND2 and NOR2 gates, so three NAND2
+and two NOR2 gates come from row 2. Six gates take one signal on two pins
+(an AO22 as an OR2, an OA22 as an AND2). The flop is ``spare_2_16_flop``
+at (240.084, 37.800) um, on the ungated ``clk_fab`` net and at position 94
+of chain 15, so the tree and the chains keep their sinks and lengths. Only
+its D pin moves, and its QN drives the new logic as well as the scan input
+of the next flop. ``ahb_hwdata[2]``, an unread input of the derivative,
+has no port buffer, so ``spare_0_17_buffer``, the spare buffer nearest
+its pin, becomes one, and the port leaves the unread-input list of the ECO's
+sign-off configuration. The patched netlist is proved equal to the revision
+1.2 RTL before the layout is touched.
+
+17.3 Layout and timing
+----------------------
+
+The used spares lose their tie connections and ``dont_touch``. Each of the
+nine clusters touched has its tie net's ``dont_touch`` cleared, its pins
+moved and the net routed again with the changed nets, and then set back.
+The changed nets are routed incrementally on a copy of the routed
+database, and fill is not redone. 70 nets were routed again (33 new, the
+nine tie nets and 28 existing nets that the patch taps), the router moved
+2 other nets, and it left 0 violations. The following table gives the
+sign-off's worst slack in ps of the ECO (run ``eco12a``) beside the
+derivative's (run ``dense5``).
+
+==========  ==============  ==============  ==============  ==============
+Mode,       Setup, ECO      Setup,          Hold, ECO       Hold,
+corner                      derivative                      derivative
+==========  ==============  ==============  ==============  ==============
+func SS     +13.8           +14.0           +22.3           +22.5
+func TT     +27.1           +27.5           +19.2           +19.2
+func FF     +36.0           +35.5           +9.1            +9.1
+shift SS    +833.7          +833.7          +13.0           +14.9
+shift TT    +892.6          +892.6          +17.9           +19.2
+shift FF    +925.2          +925.2          +9.1            +9.1
+==========  ==============  ==============  ==============  ==============
+
+In the ECO's own timing run (``make frm_dense_eco1-timing``, one corner a
+session), the worst new setup path at SS runs from ``ahb_haddr[9]`` to the
+D pin of ``state[1]`` with 172.4 ps to spare, and the worst new hold path
+at FF from ``spare_2_16_flop`` to its chain successor's scan input with
+34.2 ps. No path needed a fix.
+
+17.4 Checks and status
+----------------------
+
+The sign-off command's layout checks pass on the ECO (run ``eco12a``):
+placement, grid, size, structure, the frozen table (base layers, ports,
+pins, pin order and outline against the derivative's routed layout), LVS,
+crossings, equivalence against the revision 1.2 synthesis, routing,
+parasitics, macros, electrical, slack, corners, rtl, exceptions,
+constrained, clocks, sdc, power, IR drop and DRC, with no cell added,
+removed, resized or moved and 72 nets rerouted. The testbench of revision
+1.1 with both patches passes in 12 runs. The level is not signed off and
+is not released: its whole sign-off with the mutant draw, the derivative's
+own checks on its layout, CI and the release run are the remaining steps.

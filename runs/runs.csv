@@ -42,3 +42,5 @@ dense4,ab4dcde,signoff,8,65718,14015,10173,66.5,16.8,0,7.9,0,0,"dense derivative
 rel13,228400d,release,8,65718,14015,10173,66.5,16.8,0,7.9,0,0,"clean checkout: make signoff open on mutants alone for 1.0, 1.1 and the grade and on mutants and equivalence against synthesis for the dense derivative, with every own check and survivor proof of all four; views and models pass; signoff --release on the derivative fails on those two items with the record equal; GDS digests of 1.0, 1.1 and 1.2 as rel12; CI 1176 s; not release 1.3"
 recheck1,ceff86e,final,8,65718,14015,10173,66.5,,,,0,0,"dense derivative flow from the floorplan after a comment change in its settings: GDS digest b3cce15e... as in rel13"
 dense5,d18165d,signoff,8,65980,14015,10197,67.0,14.0,0,9.1,0,0,"dense derivative rebuilt from placement with every spare flop on its tree's ungated net (D9): grt 0/0 overflow, setup at SS +14.0 ps, hold +9.1 ps; equivalence against synthesis decides all 72 spare flops and the pending row is removed (D10); sign-off open on mutants alone; every own check passes"
+eco12a,1df181c,eco,8,65980,14015,10197,67.0,13.8,0,9.1,0,0,"revision 1.2 as a metal-only ECO on the derivative: 6 changed endpoints and 1 new register mapped onto 33 spare gates and spare_2_16_flop, proved equal to the 1.2 RTL; 70 nets routed again, 2 other nets moved, 0 router violations, no cell added, removed, resized or moved; layout sign-off checks pass (22), goals open only on the bench figures of a run without the bench"
+rel13b,06de059,release,8,65980,14015,10197,67.0,14.0,0,9.1,0,0,"release 1.3 from a clean checkout: make signoff open on mutants alone for all four levels with every own check and survivor proof; views and models pass; signoff --release on the derivative fails on mutants alone, 29 passed, record 19 of 19; GDS digests of 1.0, 1.1 and 1.2 as rel12, derivative 867a1e69... as dense5; CI 1260 s on 06de059 and 1367 s on 7ffc59e, each beside the release run"
