@@ -357,3 +357,22 @@ endif
 .PHONY: $(DENSE_ECO_NAME)-bench
 $(DENSE_ECO_NAME)-bench: $(DENSE_ECO_SRC)/design.json
 	signoff run signoff/$(DENSE_ECO_NAME).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(DENSE_ECO_NAME)_bench
+
+# ---------------------------------------------------------------------------
+# Survivor proofs and sign-off
+# ---------------------------------------------------------------------------
+
+# The survivor property checks on the revision 1.2 copy of the sources
+DENSE_ECO_PROOFS     = $(addprefix $(DENSE_ECO_NAME)-,slice-proof mutant-proof)
+
+.PHONY: $(DENSE_ECO_PROOFS)
+$(DENSE_ECO_PROOFS): $(DENSE_ECO_NAME)-%: $(DENSE_ECO_SRC)/design.json
+	$(DENSE_ECO_CHECK_MAKE) $*
+
+# The whole sign-off of the change with its record, then the own checks
+.PHONY: signoff-$(DENSE_ECO_NAME) signoff-run-$(DENSE_ECO_NAME)
+signoff-$(DENSE_ECO_NAME): $(DENSE_ECO_NAME)-final
+	scripts/run_steps.sh signoff-run-$(DENSE_ECO_NAME) signoff-own-$(DENSE_ECO_NAME)
+
+signoff-run-$(DENSE_ECO_NAME):
+	signoff run signoff/$(DENSE_ECO_NAME).toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/$(DENSE_ECO_NAME)
