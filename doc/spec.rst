@@ -1803,6 +1803,11 @@ crossings, equivalence against the revision 1.2 synthesis, routing,
 parasitics, macros, electrical, slack, corners, rtl, exceptions,
 constrained, clocks, sdc, power, IR drop and DRC, with no cell added,
 removed, resized or moved and 72 nets rerouted. The testbench of revision
-1.1 with both patches passes in 12 runs. The level is not signed off and
-is not released: its whole sign-off with the mutant draw, the derivative's
-own checks on its layout, CI and the release run are the remaining steps.
+1.1 with both patches passes in 12 runs, and the gate-level check 24 of 24
+items. The mutant draw of the copy catches 25 of 30 with the survivors of
+revision 1.1, none in the new logic, and the survivor proofs pass on the
+copy. The derivative's own checks pass on the ECO's layout (``make
+signoff-own-frm_dense_eco1``), and CI runs the copy's bench and the
+equivalence of its synthesized netlist. The level is not signed off and is
+not released: its whole sign-off with the record, its views, ``make
+signoff`` with five levels and the release run are the remaining steps.

@@ -128,6 +128,37 @@ IR drop (E), power (E)                 0.74%,        0.74%,
 DRC, LVS                               0, 0          0, 0
 =====================================  ============  ============
 
-Not run in this record: the bench, coverage, mutant and gate-level checks
-of the sign-off command on the copy, and the derivative's own checks on the
-ECO's layout.
+5. Function checks and gate level
+=================================
+
+The sign-off command's function checks on the copy
+(``build/signoff/dense_eco1_function``) passed the bench (16 of 16 items,
+12 runs) and coverage. The mutant draw caught 25 of 30 against a bar of 26,
+with the five survivors of revision 1.1 and none in the new logic, and the
+control draw 18 of 20. The survivor property checks passed on the copy
+(``make frm_dense_eco1-slice-proof`` in 23 min, ``make
+frm_dense_eco1-mutant-proof`` in 11 min), and the item stands in
+``signoff/pending`` as for the other levels. The gate-level check failed
+on one run.
+
+.. code-block:: text
+
+   fail final/test=xcheck,access_shift: fails from seed1, seed2, seed3, ones:
+        BENCH FAIL 3047000 scoreboard: delivered packet (first block fffff9dcf6fef7fe,
+        channel 255) is not a good packet awaiting delivery
+
+At gate level the chains are real, so while the test shifts them the
+output register carries scan data, with ``fab_valid`` unmasked because
+``test_mode`` holds the synchronized fab reset inactive (interface
+specification, section 9). The test kept the fabric ready through shift
+mode, so the scoreboard took those words as deliveries. At RTL there are no
+chains and the output stays empty. The test now holds the fabric's ready
+low from before shift mode until after both resets, and the gate-level
+check then passed 24 of 24 items at the sign-off's seeds, in a scratch
+checkout with the changed test patch (``--only gatesim``, 18 min). The
+failing words were not traced in a waveform to the shift window, so the
+cause rests on the reading of the bench and on the fixed run passing.
+
+Not run in this record: the whole sign-off of the level with its record,
+``make signoff`` with five levels, the views of the change and its release
+run.
