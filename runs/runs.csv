@@ -44,3 +44,4 @@ recheck1,ceff86e,final,8,65718,14015,10173,66.5,,,,0,0,"dense derivative flow fr
 dense5,d18165d,signoff,8,65980,14015,10197,67.0,14.0,0,9.1,0,0,"dense derivative rebuilt from placement with every spare flop on its tree's ungated net (D9): grt 0/0 overflow, setup at SS +14.0 ps, hold +9.1 ps; equivalence against synthesis decides all 72 spare flops and the pending row is removed (D10); sign-off open on mutants alone; every own check passes"
 eco12a,1df181c,eco,8,65980,14015,10197,67.0,13.8,0,9.1,0,0,"revision 1.2 as a metal-only ECO on the derivative: 6 changed endpoints and 1 new register mapped onto 33 spare gates and spare_2_16_flop, proved equal to the 1.2 RTL; 70 nets routed again, 2 other nets moved, 0 router violations, no cell added, removed, resized or moved; layout sign-off checks pass (22), goals open only on the bench figures of a run without the bench"
 rel13b,06de059,release,8,65980,14015,10197,67.0,14.0,0,9.1,0,0,"release 1.3 from a clean checkout: make signoff open on mutants alone for all four levels with every own check and survivor proof; views and models pass; signoff --release on the derivative fails on mutants alone, 29 passed, record 19 of 19; GDS digests of 1.0, 1.1 and 1.2 as rel12, derivative 867a1e69... as dense5; CI 1260 s on 06de059 and 1367 s on 7ffc59e, each beside the release run"
+eco12b,fbf9843,function,8,,,,,,,,,,"revision 1.2 copy: bench 16 of 16 in 12 runs, coverage, mutants 25 of 30 with the survivors of 1.1 (control 18 of 20), survivor proofs pass on the copy; gate-level check first failed on a stray packet of scan data in run xcheck,access_shift, passes 24 of 24 once the test holds the fabric ready low through shift mode; own checks 16 of 16 on the ECO layout"
