@@ -110,10 +110,11 @@ test-grade:
 # Rebuilds every level to GDS and runs the sign-off command with its record
 # and the project's own checks, each beside its bad case: release 1.0, then
 # revision 1.1 on the layout of its ECO stage, the 1,100 MHz grade and the
-# dense derivative. The property checks of the mutant survivors, on the
+# dense derivative, then revision 1.2 on the layout of the derivative's
+# metal-only ECO. The property checks of the mutant survivors, on the
 # sources of 1.0 and on the grade's, run in a second lane beside them, and
-# those on the derivative's sources in a third, since each set takes most
-# of an hour on three threads. Every step runs; any failure fails the
+# those on the derivative's sources and on its revision 1.2 copy in a
+# third, since each set takes most of an hour on three threads. Every step runs; any failure fails the
 # target.
 OWN_CHECKS = reset-xcheck reset-xcheck-bad scan-sim scan-sim-bad \
              clock-measure clock-measure-bad hold-report hold-report-bad \
@@ -123,18 +124,18 @@ OWN_CHECKS = reset-xcheck reset-xcheck-bad scan-sim scan-sim-bad \
 PROOF_STEPS = slice-proof slice-proof-bad mutant-proof mutant-proof-bad $(GRADE_PROOFS)
 
 .PHONY: signoff signoff-levels signoff-proofs signoff-proofs-dense signoff-run signoff-own
-signoff: final $(GRADE_SRC)/design.json $(DENSE_SRC)/design.json
+signoff: final $(GRADE_SRC)/design.json $(DENSE_SRC)/design.json $(DENSE_ECO_SRC)/design.json
 	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-levels signoff-proofs signoff-proofs-dense
 
 signoff-levels:
 	MAKEFLAGS= scripts/run_steps.sh signoff-run signoff-own signoff-$(ECO_NAME) signoff-$(GRADE_NAME) \
-	    signoff-$(DENSE_NAME)
+	    signoff-$(DENSE_NAME) signoff-$(DENSE_ECO_NAME)
 
 signoff-proofs:
 	MAKEFLAGS= scripts/run_steps.sh $(PROOF_STEPS)
 
 signoff-proofs-dense:
-	MAKEFLAGS= scripts/run_steps.sh $(DENSE_PROOFS)
+	MAKEFLAGS= scripts/run_steps.sh $(DENSE_PROOFS) $(DENSE_ECO_PROOFS)
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/frm

@@ -235,12 +235,12 @@ eco-flag-mutants: $(ECO_SRC)/design.json
 
 # The GDS writer stamps every structure with the time of writing, so the
 # digests of the layouts of every level are compared with those dates
-# zeroed. The bad case changes one coordinate bit in a copy, whose
+# zeroed. A level without its layout fails the target. The bad case changes one coordinate bit in a copy, whose
 # digest must then differ.
 .PHONY: gds-digest gds-digest-bad
 gds-digest:
 	$(PYTHON) $(FRM_ROOT)/scripts/gds_digest.py $(RESULTS)/6_final.gds \
-	    $(wildcard $(foreach level,$(ECO_BUILD_DIR) $(GRADE_BUILD_DIR) $(DENSE_BUILD_DIR),$(level)/results/asap7/frm/base/6_final.gds))
+	    $(foreach level,$(ECO_BUILD_DIR) $(GRADE_BUILD_DIR) $(DENSE_BUILD_DIR) $(DENSE_ECO_BUILD_DIR),$(level)/results/asap7/frm/base/6_final.gds)
 
 gds-digest-bad:
 	$(PYTHON) $(FRM_ROOT)/tests/cases/gds_digest_bad/flip.py $(RESULTS)/6_final.gds $(BUILD_DIR)/gds_digest_bad.gds

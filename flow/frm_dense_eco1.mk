@@ -106,6 +106,12 @@ DENSE_ECO_LAYOUT    = $(ORFS_MAKE) DESIGN_CONFIG=$(DENSE_CONFIG) WORK_HOME=$(DEN
 # build folder, so these rules stand only outside it.
 ifneq ($(BUILD_DIR),$(DENSE_ECO_BUILD_DIR))
 
+# The copy's netlist, for a build folder that has none. The whole sign-off
+# and the final target make the synthesis target first, whose content
+# stamp redoes the netlist when the copy's sources change.
+$(DENSE_ECO_NETLIST):
+	$(MAKE) --no-print-directory $(DENSE_ECO_NAME)-synth
+
 # Spare cells of the derivative as routed, with their sites and trees
 $(DENSE_ECO_REPORTS)/base_spares.txt: $(DENSE_RESULTS)/6_final.def $(DENSE_REPORTS)/scan_chains.txt
 	mkdir -p $(@D)
@@ -166,7 +172,7 @@ $(DENSE_ECO_RESULTS)/5_route.odb: $(DENSE_ECO_SPARES)/equiv.pass $(DENSE_RESULTS
 
 # Final database, DEF, netlist, parasitics and GDS, as the derivative's
 # flow writes them. Fill is not redone: the filler cells are base layers.
-$(DENSE_ECO_NAME)-final: $(DENSE_ECO_RESULTS)/6_final.gds
+$(DENSE_ECO_NAME)-final: $(DENSE_ECO_NAME)-synth $(DENSE_ECO_RESULTS)/6_final.gds
 
 $(DENSE_ECO_RESULTS)/6_final.gds: $(DENSE_ECO_RESULTS)/5_route.odb
 	$(DENSE_ECO_LAYOUT) CORNERS="slow fast" do-final
@@ -178,6 +184,18 @@ $(DENSE_ECO_NAME)-routes: $(DENSE_ECO_RESULTS)/6_final.gds
 	$(PYTHON) $(FRM_ROOT)/scripts/route_changes.py --before $(DENSE_RESULTS)/6_final.def \
 	    --after $(DENSE_ECO_RESULTS)/6_final.def --patch $(DENSE_ECO_REPORTS)/5_3_spares.txt \
 	    --report $(DENSE_ECO_REPORTS)/route_changes.txt
+
+# Picture of the changed layout with the spare cells that the patch took
+# marked, from the change set's list of taken spares
+.PHONY: $(DENSE_ECO_NAME)-image
+$(DENSE_ECO_NAME)-image: $(DENSE_ECO_BUILD_DIR)/$(DENSE_ECO_NAME).png
+
+$(DENSE_ECO_BUILD_DIR)/$(DENSE_ECO_NAME).png: $(DENSE_ECO_RESULTS)/6_final.gds $(FRM_ROOT)/flow/eco_image.py
+	awk '$$1 == "spare_take" { print $$2 }' $(DENSE_ECO_SPARES)/changes.tcl > $(DENSE_ECO_BUILD_DIR)/used_spares.txt
+	test -s $(DENSE_ECO_BUILD_DIR)/used_spares.txt
+	$(IMAGE_PYTHON) $(FRM_ROOT)/flow/eco_image.py --gds $(DENSE_ECO_RESULTS)/6_final.gds --def $(DENSE_ECO_RESULTS)/6_final.def \
+	    --cells $(DENSE_ECO_BUILD_DIR)/used_spares.txt --macro-lef $(filter %fakeram_256x128.lef %fakeram_256x64.lef,$(DENSE_ECO_LEFS)) \
+	    --output $@
 
 # Setup and hold in both modes at SS, TT and FF on the extracted result,
 # one corner a session, beside the derivative's on its own layout
@@ -352,6 +370,14 @@ $(DENSE_ECO_NAME)-flow-stop:
 	@echo "FAIL $(DENSE_ECO_NAME)/flow: $(DENSE_ECO_BUILD) takes its layout from make $(DENSE_ECO_NAME)-final alone"
 	@exit 1
 endif
+
+# The views of revision 1.2, written by the own checks above and again
+# here, and the list of spare cells left after the change with their
+# sites, the used ones marked
+.PHONY: $(DENSE_ECO_NAME)-views
+$(DENSE_ECO_NAME)-views: $(DENSE_ECO_NAME)-final $(DENSE_ECO_SRC)/design.json
+	$(DENSE_ECO_CHECK_MAKE) layout-views
+	$(PYTHON) $(FRM_ROOT)/scripts/spare_check.py $(DENSE_ECO_SPARE_ARGS) --list $(DENSE_ECO_BUILD_DIR)/views/frm_top_spares.txt
 
 # The sign-off command's bench on the copy, for CI
 .PHONY: $(DENSE_ECO_NAME)-bench

@@ -13,10 +13,12 @@ VIEW_STEMS     = $(foreach corner,$(VERIFY_CORNERS),$(VIEW_DIR)/timing_$(corner)
 VIEW_LAYOUT   ?= $(RESULTS)/6_final.gds
 
 # Release 1.0 from the flow, revision 1.1 from its ECO stage, then the
-# 1,100 MHz grade and the dense derivative from their own flows
+# 1,100 MHz grade and the dense derivative from their own flows, and
+# revision 1.2 from the derivative's metal-only ECO
 .PHONY: views
 views:
-	$(FRM_ROOT)/scripts/run_steps.sh layout-views $(ECO_NAME)-views $(GRADE_NAME)-views $(DENSE_NAME)-views
+	$(FRM_ROOT)/scripts/run_steps.sh layout-views $(ECO_NAME)-views $(GRADE_NAME)-views $(DENSE_NAME)-views \
+	    $(DENSE_ECO_NAME)-views
 
 # Liberty at each corner, constraints of each mode, abstract, netlist,
 # parasitics, GDS, routed database and pin order, all from the final layout,
