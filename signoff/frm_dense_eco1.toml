@@ -134,3 +134,11 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# The patch routes 70 nets again (33 new nets, the nine tie nets of the
+# clusters it touches and the 28 existing nets it taps, specification
+# 17.3), and the router moved 2 others in run eco12a. A further net moved
+# is a change beyond the patch and fails the goal.
+[[goal]]
+figure = "nets_rerouted"
+max    = 72
