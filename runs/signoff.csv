@@ -50,6 +50,23 @@ frm_dense,setup_slack_ns,0.014036
 frm_dense,synth_cells,51353
 frm_dense,timed_endpoints,60922
 frm_dense,wire_length_um,667672
+frm_dense_eco1,bench_eop_commit_cycles_max,7
+frm_dense_eco1,bench_fab_segments_per_cycle,16
+frm_dense_eco1,bench_rx_blocks_per_cycle,8
+frm_dense_eco1,cell_area_um2,10196.8
+frm_dense_eco1,core_area_um2,33257.2
+frm_dense_eco1,die_area_um2,35436.5
+frm_dense_eco1,excepted_endpoints,5099
+frm_dense_eco1,exceptions,14
+frm_dense_eco1,hold_slack_ns,0.009125
+frm_dense_eco1,max_delays_ns,3
+frm_dense_eco1,multicycles,1
+frm_dense_eco1,period_ns,1
+frm_dense_eco1,power_mw,96.2937
+frm_dense_eco1,setup_slack_ns,0.013836
+frm_dense_eco1,synth_cells,51162
+frm_dense_eco1,timed_endpoints,60924
+frm_dense_eco1,wire_length_um,668866
 frm_eco1,bench_eop_commit_cycles_max,7
 frm_eco1,bench_fab_segments_per_cycle,16
 frm_eco1,bench_rx_blocks_per_cycle,8
