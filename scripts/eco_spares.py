@@ -860,20 +860,27 @@ def mean(points):
 # ---------------------------------------------------------------------------
 
 def read_spares(path):
-    """{cell: (kind, master, (x, y), tree, clock net)} from the spare list."""
+    """{cell: (kind, master, (x, y), tree, clock net)} from the spare list
+    of the spare check. The list has a State column after the orientation
+    (free or used); a spare that is already used is left out."""
     spares = {}
     with open(path) as handle:
+        header = handle.readline().split()
+        if header[:5] != ["Cell", "Master", "x", "(um)", "y"] or "State" not in header:
+            raise Unreadable(f"{path}: the first line is not the spare list's header with its State column")
         for line in handle:
             words = line.split()
-            if len(words) < 5 or not words[0].startswith("spare_"):
-                continue
+            if len(words) < 6 or not words[0].startswith("spare_"):
+                raise Unreadable(f"{path}: unread line: {line.rstrip()}")
             match = re.match(r"spare_(\d+)_(\d+)_(\w+)$", words[0])
-            if not match:
+            if not match or words[5] not in ("free", "used"):
+                raise Unreadable(f"{path}: unread line: {line.rstrip()}")
+            if words[5] == "used":
                 continue
             spares[words[0]] = (match.group(3), words[1], (float(words[2]), float(words[3])),
-                                words[5] if len(words) > 5 else "", words[6] if len(words) > 6 else "")
+                                words[6] if len(words) > 6 else "", words[7] if len(words) > 7 else "")
     if not spares:
-        raise Unreadable(f"{path} lists no spare cell")
+        raise Unreadable(f"{path} lists no free spare cell")
     return spares
 
 
