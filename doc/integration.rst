@@ -530,3 +530,119 @@ Longest chain                       887               893
 Power (E)                           97.5 mW           96.3 mW
 Static IR drop (E)                  0.55%             0.74%
 ==================================  ================  ================
+
+13. Revision 1.2 on the dense derivative
+========================================
+
+Revision 1.2 is the dense derivative of section 12 with the AHB-Lite access
+errors of the interface specification, section 13, made as a metal-only
+change on its routed layout (level ``frm_dense_eco1``, specification
+section 17). Firmware sees ID ``0x46524D03``, an ERROR response for every
+illegal access and the sticky flag ``ACCESS_ERROR`` in ``STATUS`` bit 2,
+cleared by ``CONTROL`` bit 2. The AHB-Lite master of the chip must accept
+the two-cycle ERROR response of AHB-Lite on this port.
+
+13.1 What changes for the chip
+------------------------------
+
+Every cell of the base layers keeps its master, site and orientation, and
+the outline, ports, pins and pin order are those of the derivative: the
+sign-off command's frozen check finds base layers, ports, pins, pin order
+and outline equal to those of the derivative's routed layout, with no cell
+added, removed, resized or moved. The change lies in the metal layers of
+the south-east corner alone, over the nine spare clusters of grid rows 0 to
+2 and columns 15 to 17 beside the slave. The block therefore takes the
+derivative's place in the chip as it stands. Its netlist, parasitics and
+timing views are new, and the chip takes them together, never mixed with
+those of release 1.3. ``ahb_hwdata[2]`` is now read: the spare buffer
+``spare_0_17_buffer`` serves as its port buffer, so the port has the input
+capacitance of a ``BUFx2`` in the new views. The clocks, resets, port
+budgets, scan chains and test of section 12 are unchanged; the new flag's
+register is the spare flop ``spare_2_16_flop``, which already stood at
+position 94 of chain 15 on ``clk_fab``, so every chain keeps its length.
+
+13.2 Patch
+----------
+
+The RTL, test and model changes are the patches in ``eco/rev12/``, applied
+after those of revision 1.1 to a copy of the sources. ``make
+frm_dense_eco1-final`` maps the change onto spare cells, proves the patched
+netlist equal to the revision 1.2 RTL, reconnects the spares, routes the
+changed nets incrementally and writes the final layout; specification 17.2
+derives the patch. The cells it takes are listed below by cluster, each
+named ``spare_R_C_`` and its kind as in section 12.2.
+
+=======  ===========  ==================================================
+Cluster  Site (um)    Cells taken
+=======  ===========  ==================================================
+0_15     226, 9       ``and_or``, ``inverter_0``, ``nand``, ``nor``
+0_16     240, 9       ``and_or``, ``inverter_0``, ``inverter_1``, ``nand``,
+                      ``nor``, ``or_and``, ``or_and_invert``
+0_17     255, 9       ``and_or``, ``buffer`` (port buffer of
+                      ``ahb_hwdata[2]``), ``inverter_0``, ``inverter_1``,
+                      ``nand``, ``nor``, ``or_and``
+1_15     227, 23.5    ``nand``, ``nor``
+1_16     240, 23.5    ``and_or``, ``nand``, ``nor``, ``or_and_invert``
+1_17     255, 23.5    ``and_or``, ``inverter_1``, ``nand``, ``nor``
+2_15     227, 37.8    ``nand``
+2_16     240, 37.8    ``flop`` (``ACCESS_ERROR``), ``nand``, ``nor``
+2_17     254, 37.8    ``nand``, ``nor``
+=======  ===========  ==================================================
+
+13.3 Spare cells left
+---------------------
+
+The 72 clusters keep their tie cells, and every spare that the patch did
+not take stays tied, as in section 12.2. The spares left are:
+
+=================  =====  ======  ====
+Kind               Built  Used    Left
+=================  =====  ======  ====
+``INVx2``          144    6       138
+``BUFx2``          72     1       71
+``NAND2x1``        72     9       63
+``NOR2x1``         72     8       64
+``AO22x1``         72     5       67
+``AOI22x1``        72     0       72
+``OA22x2``         72     2       70
+``OAI22x1``        72     2       70
+``SDFHx1``         72     1       71
+=================  =====  ======  ====
+
+Of the spare flops left, 58 are on ``clk_core`` and 13 on ``clk_fab``, in
+clusters 0_4 to 0_8, 1_8 to 1_12, 2_11, 2_12 and 2_15. The nine clusters
+beside the slave have given all their ``NAND2x1`` gates and every
+``NOR2x1`` but that of cluster 2_15, and no cluster lies north of row 2 in
+columns 4 to 17, so a later change to the slave takes those kinds from
+columns 12 to 14 of rows 0 to 2, west of the slave (column 14 lies at
+x 212.1 um). ``make frm_dense_eco1-views`` writes
+``frm_top_spares.txt`` into ``build/frm_dense_eco1/views``: every spare
+cell with its master, site, orientation, state (``used`` or ``free``) and,
+for a flop, its tree, clock net and the tree's root.
+
+13.4 Hand-off views and figures
+-------------------------------
+
+``make frm_dense_eco1-views``, which ``make views`` runs last, writes the
+views of section 9 into ``build/frm_dense_eco1/views`` from the changed
+layout, each Liberty view in a session of its own with the corner check of
+section 9. The figures below come from the level's sign-off run
+``eco12c``.
+
+==================================  ================  ================
+Figure                              Dense derivative  Revision 1.2
+==================================  ================  ================
+ID                                  ``0x46524D02``    ``0x46524D03``
+Setup slack, func, SS               +14.0 ps          +13.8 ps
+Hold slack, FF                      +9.1 ps           +9.1 ps
+``clk_core`` insertion, SS          252.3 ps          252.4 ps
+``clk_fab`` insertion, SS           242.8 ps          242.8 ps
+``clk_core`` skew, SS               31.3 ps           31.2 ps
+``clk_fab`` skew, SS                13.9 ps           13.9 ps
+Crossing arrivals apart, SS         6.7 ps            6.7 ps
+Placed cells                        65,980            65,980
+Spare cells used                    0                 34 of 792
+Nets routed again                   none              72
+Power (E)                           96.3 mW           96.3 mW
+Static IR drop (E)                  0.74%             0.74%
+==================================  ================  ================
