@@ -637,7 +637,8 @@ Each finding below was shown with a failing case.
        becomes the port buffer, and the port leaves the unread-input list
        of the ECO's configuration.
      - The sign-off of ``frm_dense_eco1`` (structure and electrical items
-       passed in run ``eco12a``); the spare check's used item
+       passed in runs ``eco12a`` and ``eco12c``); the spare check's used
+       item
    * - A2
      - Each cluster's tie net is ``dont_touch``, so moving a spare pin off
        it stops the script, and once cleared the tie net's routed stub
@@ -647,8 +648,9 @@ Each finding below was shown with a failing case.
        the pins are moved, the tie net is routed again with the changed
        nets and set back. A change set that names the wrong tie net is
        refused.
-     - LVS and DRC of the ECO's sign-off; the nets routed again, counted
-       (70, and 2 other nets moved); ``make
+     - LVS and DRC of the ECO's sign-off (runs ``eco12a`` and
+       ``eco12c``); the nets routed again, counted (70, and 2 other nets
+       moved), and the sign-off's goal of at most 72 nets rerouted; ``make
        frm_dense_eco1-spare-patch-bad``; the spare check's used item with
        its bad case
    * - A3
@@ -659,8 +661,9 @@ Each finding below was shown with a failing case.
      - The locked bar of 0 or more at every endpoint, in both modes at SS,
        TT and FF, and the record gives each worst slack beside the
        derivative's.
-     - The sign-off's slack item of ``frm_dense_eco1`` and ``make
-       frm_dense_eco1-timing``
+     - The sign-off's slack item of ``frm_dense_eco1`` (36 of 36 items in
+       run ``eco12c``, each worst slack beside the derivative's in
+       ``runs/eco12c.rst``) and ``make frm_dense_eco1-timing``
    * - A4
      - An illegal access caught by a fab reset that a core reset then
        overlaps ends with OKAY, because both resets return the slave to its
