@@ -555,8 +555,10 @@ the south-east corner alone, over the nine spare clusters of grid rows 0 to
 derivative's place in the chip as it stands. Its netlist, parasitics and
 timing views are new, and the chip takes them together, never mixed with
 those of release 1.3. ``ahb_hwdata[2]`` is now read: the spare buffer
-``spare_0_17_buffer`` serves as its port buffer, so the port has the input
-capacitance of a ``BUFx2`` in the new views. The clocks, resets, port
+``spare_0_17_buffer`` at (256.3, 9.2) um serves as its port buffer, about
+16 um of wire from the pin at x 249.084 um, so the port presents 2.67 fF
+at TT in the new views against 0.75 and 0.84 fF on bits 0 and 1 (run
+``eco12c``), where release 1.3 gave it no load. The clocks, resets, port
 budgets, scan chains and test of section 12 are unchanged; the new flag's
 register is the spare flop ``spare_2_16_flop``, which already stood at
 position 94 of chain 15 on ``clk_fab``, so every chain keeps its length.
