@@ -1796,18 +1796,21 @@ at FF from ``spare_2_16_flop`` to its chain successor's scan input with
 17.4 Checks and status
 ----------------------
 
-The sign-off command's layout checks pass on the ECO (run ``eco12a``):
-placement, grid, size, structure, the frozen table (base layers, ports,
-pins, pin order and outline against the derivative's routed layout), LVS,
-crossings, equivalence against the revision 1.2 synthesis, routing,
-parasitics, macros, electrical, slack, corners, rtl, exceptions,
-constrained, clocks, sdc, power, IR drop and DRC, with no cell added,
-removed, resized or moved and 72 nets rerouted. The testbench of revision
-1.1 with both patches passes in 12 runs, and the gate-level check 24 of 24
-items. The mutant draw of the copy catches 25 of 30 with the survivors of
-revision 1.1, none in the new logic, and the survivor proofs pass on the
-copy. The derivative's own checks pass on the ECO's layout (``make
-signoff-own-frm_dense_eco1``), and CI runs the copy's bench and the
-equivalence of its synthesized netlist. The level is not signed off and is
-not released: its whole sign-off with the record, its views, ``make
-signoff`` with five levels and the release run are the remaining steps.
+The whole sign-off of the level (run ``eco12c``, repeated by the release
+run ``rel14`` from a clean checkout) ends SIGNOFF OPEN on the mutant item
+alone, with 28 checks passing: placement, grid, size, structure, the
+frozen table (base layers, ports, pins, pin order and outline against the
+derivative's routed layout, 0 changes), LVS, crossings, equivalence
+against the revision 1.2 synthesis, routing, parasitics, macros,
+electrical, slack, corners, rtl, exceptions, constrained, clocks, sdc,
+power, IR drop, DRC, bench, coverage, gatesim and the goals, with no cell
+added, removed, resized or moved and 72 nets rerouted (goal at most 72).
+The testbench of revision 1.1 with both patches passes in 12 runs, and the
+gate-level check 24 of 24 items. The mutant draw of the copy catches 25 of
+30 with the survivors of revision 1.1, none in the new logic, and the
+survivor proofs pass on the copy. The derivative's own checks pass on the
+ECO's layout, 16 of 16 with their bad cases, and CI runs the copy's bench
+and the equivalence of its synthesized netlist. ``make signoff`` signs off
+the level after the derivative, and ``make views`` writes its views with
+the corner check. The level is release 1.4, not signed off while the
+mutant item of the sign-off command stays open (``signoff/pending``).
