@@ -629,7 +629,7 @@ for a flop, its tree, clock net and the tree's root.
 views of section 9 into ``build/frm_dense_eco1/views`` from the changed
 layout, each Liberty view in a session of its own with the corner check of
 section 9. The figures below come from the level's sign-off run
-``eco12c``.
+``eco12c``, which the release run ``rel14`` of release 1.4 gave again.
 
 ==================================  ================  ================
 Figure                              Dense derivative  Revision 1.2
