@@ -62,7 +62,9 @@ Release 1.4        ``c6ba0034b05e...``   runs ``eco12c`` and ``eco12d``, equal
 =================  ====================  ======================================
 
 ``runs/rel14_signoff.txt`` keeps the verdict lines, the release bars and
-the full digests. CI was not run beside this release run.
+the full digests. CI was not run beside this release run. After it,
+``.ci/run`` passed from a clean clone of commit ``7a934e3`` (this record's
+commit) with an empty environment and home in 899 s, alone on the machine.
 
 3. Outcome
 ==========
