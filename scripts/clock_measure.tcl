@@ -89,6 +89,50 @@ proc driver_master {pin} {
     return [[[[$net getFirstOutput] getInst] getMaster] getName]
 }
 
+# The clk_fab registers that a data path joins to a cell's outputs or its
+# inputs. Clock pins are left out at both ends, so that a clock gate or a
+# clock mux select does not count as a crossing.
+proc fab_peers {cell direction} {
+    set pins {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == $direction"] {
+        if {![dict exists $::clock_pins [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        return {}
+    }
+    set names {}
+    if {$direction eq "output"} {
+        foreach pin [get_fanout -from $pins -endpoints_only -flat] {
+            if {![dict exists $::clock_pins [get_full_name $pin]]} {
+                lappend names [get_full_name [$pin instance]]
+            }
+        }
+    } else {
+        foreach peer [get_fanin -to $pins -startpoints_only -flat -only_cells] {
+            lappend names [get_full_name $peer]
+        }
+    }
+    set peers {}
+    foreach name [lsort -unique $names] {
+        if {[dict exists $::fab_sinks $name]} {
+            lappend peers $name
+        }
+    }
+    return $peers
+}
+
+proc arrival_range {sinks} {
+    set earliest 1e9
+    set latest  -1e9
+    foreach sink $sinks {
+        set earliest [expr {min($earliest, [middle $sink])}]
+        set latest   [expr {max($latest, [middle $sink])}]
+    }
+    return [list $earliest $latest]
+}
+
 # ---------------------------------------------------------------------------
 # Measurement
 # ---------------------------------------------------------------------------
@@ -116,48 +160,35 @@ if {[catch {
         error "no clock tree: none of $total register clock pins is driven by a buffer or inverter"
     }
 
-    # The crossing registers on clk_core, and the clk_fab registers that
-    # capture from the xfer_core_ ones or launch into the xfer_fab_ ones.
-    set fab_registers [dict create]
-    foreach sink $sinks(clk_fab) {
-        dict set fab_registers [get_full_name [[lindex $sink 0] instance]] [lindex $sink 0]
+    # Crossing pairs: each clk_core register against each clk_fab register
+    # that a data path joins to it, in either direction
+    set clock_pins [dict create]
+    foreach clock $clocks {
+        foreach sink $sinks($clock) {
+            dict set clock_pins [get_full_name [lindex $sink 0]] 1
+        }
     }
-    set core_crossing {}
-    set launch_outputs {}
-    set capture_inputs {}
+    set fab_sinks [dict create]
+    foreach sink $sinks(clk_fab) {
+        dict lappend fab_sinks [get_full_name [[lindex $sink 0] instance]] $sink
+    }
+    set pairs [dict create]
+    set paths {output 0 input 0}
     foreach sink $sinks(clk_core) {
-        set cell [[lindex $sink 0] instance]
-        set name [get_full_name $cell]
-        if {[string match *xfer_core_* $name]} {
-            lappend core_crossing $sink
-            lappend launch_outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
-        } elseif {[string match *xfer_fab_* $name]} {
-            lappend core_crossing $sink
-            lappend capture_inputs {*}[get_pins -of_objects $cell -filter "direction == input"]
+        foreach direction {output input} {
+            foreach name [fab_peers [[lindex $sink 0] instance] $direction] {
+                foreach peer [dict get $fab_sinks $name] {
+                    dict set pairs [list $sink $peer] 1
+                    dict incr paths $direction
+                }
+            }
         }
     }
-    if {![llength $launch_outputs] || ![llength $capture_inputs]} {
-        error "no xfer_core_ or no xfer_fab_ register on clk_core"
+    if {![dict get $paths output]} {
+        error "no data path from a clk_core register to a clk_fab register"
     }
-    set peers [dict create]
-    foreach cell [concat [get_fanout -from $launch_outputs -endpoints_only -flat -only_cells] \
-                         [get_fanin -to $capture_inputs -startpoints_only -flat -only_cells]] {
-        set name [get_full_name $cell]
-        if {[dict exists $fab_registers $name]} {
-            dict set peers $name 1
-        }
-    }
-    set fab_crossing {}
-    set units [dict create]
-    foreach sink $sinks(clk_fab) {
-        set name [get_full_name [[lindex $sink 0] instance]]
-        if {[dict exists $peers $name]} {
-            lappend fab_crossing $sink
-            dict incr units [lindex [split $name .] 0]
-        }
-    }
-    if {![llength $fab_crossing]} {
-        error "no clk_fab register talks to the crossing registers"
+    if {![dict get $paths input]} {
+        error "no data path from a clk_fab register to a clk_core register"
     }
 } message]} {
     incr failures
@@ -190,14 +221,33 @@ foreach clock $clocks {
 }
 line ""
 
-set core_mean [mean_arrival $core_crossing]
-set fab_mean  [mean_arrival $fab_crossing]
-set gap       [expr {abs($core_mean - $fab_mean)}]
+set core_crossing [dict create]
+set fab_crossing  [dict create]
+set gap -1.0
+foreach pair [dict keys $pairs] {
+    lassign $pair core fab
+    dict set core_crossing [lindex $core 0] $core
+    dict set fab_crossing [lindex $fab 0] $fab
+    set difference [expr {abs([middle $core] - [middle $fab])}]
+    if {$difference > $gap} {
+        set gap $difference
+        set widest $pair
+    }
+}
+set units [dict create]
+foreach sink [dict values $fab_crossing] {
+    dict incr units [lindex [split [get_full_name [[lindex $sink 0] instance]] .] 0]
+}
 set peer_units [join [lmap {unit count} $units { string cat $unit " " $count }] ", "]
-line [format "%-38s %9s %8s" "Crossing registers" Registers Mean]
-line [format "%-38s %9d %8.1f" "clk_core, xfer_core_ and xfer_fab_" [llength $core_crossing] $core_mean]
-line [format "%-38s %9d %8.1f" "clk_fab, their launch and capture" [llength $fab_crossing] $fab_mean]
-line "  ($peer_units)"
+line "Crossing registers are joined by a data path to a register of the other clock."
+line [format "%-9s %9s %9s %9s %8s" Clock Registers Earliest Latest Mean]
+foreach {clock crossing} [list clk_core $core_crossing clk_fab $fab_crossing] {
+    set crossing_sinks [dict values $crossing]
+    lassign [arrival_range $crossing_sinks] earliest latest
+    line [format "%-9s %9d %9.1f %9.1f %8.1f" $clock [llength $crossing_sinks] \
+        $earliest $latest [mean_arrival $crossing_sinks]]
+}
+line "  (clk_fab: $peer_units)"
 line ""
 
 # ---------------------------------------------------------------------------
@@ -211,7 +261,10 @@ foreach clock $clocks {
     result $clock/skew [expr {$skew($clock) <= $skew_max}] \
         [format "%.1f ps across %d clock pins (at most %.0f)" $skew($clock) [llength $sinks($clock)] $skew_max]
 }
+lassign $widest core fab
 result crossing/arrival [expr {$gap <= $crossing_max}] \
-    [format "mean arrivals %.1f and %.1f ps differ by %.1f ps (at most %.0f)" $core_mean $fab_mean $gap $crossing_max]
+    [format "arrivals %.1f ps at %s (clk_core) and %.1f ps at %s (clk_fab) differ by %.1f ps, the most of %d register pairs (at most %.0f)" \
+        [middle $core] [get_full_name [[lindex $core 0] instance]] \
+        [middle $fab] [get_full_name [[lindex $fab 0] instance]] $gap [dict size $pairs] $crossing_max]
 
 finish

@@ -90,19 +90,31 @@ clock-measure: $(CLOCK_RUNS)
 $(CLOCK_RUNS): clock-measure-%:
 	$(call timing_session,$*,func,clock_measure.tcl,$(VERIFY_DIR)/clock_$*,propagated)
 
+# One broken copy of the built layout: case script, DEF and report stem,
+# and the items that must fail at SS. The session reads the layout's own
+# SPEF, which leaves only the nets of the inserted cells without
+# parasitics. Placement estimates alone put the unbroken layout over the
+# insertion, skew and crossing limits, and would prove nothing.
+define clock_bad_case
+	CHECK_LEFS="$(call layout_lefs)" CHECK_LIBS="$(call corner_libs,SS)" \
+	CHECK_DEF=$(abspath $(VERIFY_DEF)) BAD_DEF=$(abspath $(CLOCK_BAD))/$(2).def \
+	$(call timing_run,$(VERIFY_THREADS),$(VERIFY_CASES)/clock_bad/$(1)) \
+	    > $(CLOCK_BAD)/$(2).log 2>&1 || { tail $(CLOCK_BAD)/$(2).log; exit 1; }
+	$(call timing_session,SS,func,clock_measure.tcl,$(CLOCK_BAD)/$(3),propagated,$(CLOCK_BAD)/$(2).def)
+	@cat $(CLOCK_BAD)/$(3).txt
+	@[ "$$(cat $(CLOCK_BAD)/$(3).status)" != 0 ] || { echo "missed: the check passed on $(2)"; exit 1; }
+	$(call expect_failures,$(CLOCK_BAD)/$(3).txt,$(4))
+endef
+
 # The built layout with one SRAM clocked through eight delay cells must
-# fail on insertion and skew.
+# fail on insertion and skew. With one xfer_core_ register clocked through
+# two, the mean arrivals of the crossing registers stay close, and the
+# check must fail on that register against its clk_fab peers.
 clock-measure-bad:
 	@mkdir -p $(CLOCK_BAD)
-	CHECK_LEFS="$(call layout_lefs)" CHECK_LIBS="$(call corner_libs,SS)" \
-	CHECK_DEF=$(abspath $(VERIFY_DEF)) BAD_DEF=$(abspath $(CLOCK_BAD))/late_sram.def \
-	$(call timing_run,$(VERIFY_THREADS),$(VERIFY_CASES)/clock_bad/break.tcl) \
-	    > $(CLOCK_BAD)/break.log 2>&1 || { tail $(CLOCK_BAD)/break.log; exit 1; }
-	$(call timing_session,SS,func,clock_measure.tcl,$(CLOCK_BAD)/clock_SS,propagated,$(CLOCK_BAD)/late_sram.def,none)
-	@cat $(CLOCK_BAD)/clock_SS.txt
-	@[ "$$(cat $(CLOCK_BAD)/clock_SS.status)" != 0 ] || { echo "missed: the check passed"; exit 1; }
-	$(call expect_failures,$(CLOCK_BAD)/clock_SS.txt,clk_core/insertion/SS clk_core/skew/SS)
-	@echo "bad clock case failed as expected"
+	$(call clock_bad_case,break.tcl,late_sram,clock_SS,clk_core/insertion/SS clk_core/skew/SS)
+	$(call clock_bad_case,late_crossing.tcl,late_crossing,crossing_SS,crossing/arrival/SS)
+	@echo "bad clock cases failed as expected"
 
 # ---------------------------------------------------------------------------
 # Hold buffers and hold slack
