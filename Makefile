@@ -22,6 +22,7 @@ include scripts/eco_signoff.mk
 include flow/frm_1100.mk
 include flow/frm_dense.mk
 include flow/frm_dense_eco1.mk
+include flow/frm_dense_rev13.mk
 include scripts/spare_checks.mk
 
 SIGNOFF_CONFIG ?= signoff/frm.toml
@@ -46,11 +47,14 @@ signoff-early: place
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# Three lanes run side by side: the function checks of both releases, the
-# layouts of release 1.0 and of the dense derivative through placement,
-# and the grade's, followed by the revision 1.2 copy's model, bench and
-# reset simulation and the equivalence of its synthesized netlist. Each lane keeps to its own sources and build folders,
-# and the patched copies are made before any starts.
+# Three lanes run side by side: the function checks of revisions 1.0 and
+# 1.1, the layouts of release 1.0 and of the dense derivative through
+# placement, and the grade's, followed by the early sign-off of revision
+# 1.1 on its synthesized netlist and by revision 1.3 on the derivative's
+# floorplan: its model, function checks with coverage and mutants, reset
+# simulation, placement, equivalence and early sign-off. Each lane keeps to
+# its own sources and build folders, and the patched copies are made
+# before any starts.
 CI_FUNCTION_STEPS = model-test \
                     signoff-function \
                     reset-xcheck \
@@ -85,13 +89,17 @@ CI_GRADE_STEPS    = $(GRADE_NAME)-function \
                     $(GRADE_NAME)-phase-runs-bad \
                     $(GRADE_NAME)-phase-copies \
                     $(GRADE_NAME)-phase-copies-bad \
-                    $(DENSE_ECO_NAME)-model-test \
-                    $(DENSE_ECO_NAME)-bench \
-                    $(DENSE_ECO_NAME)-xcheck \
-                    $(DENSE_ECO_NAME)-equiv-rtl
+                    $(ECO_NAME)-signoff-early \
+                    $(REVISION_NAME)-model-test \
+                    $(REVISION_NAME)-function \
+                    $(REVISION_NAME)-reset-xcheck \
+                    $(REVISION_NAME)-place \
+                    $(REVISION_NAME)-placed-floorplan \
+                    $(REVISION_NAME)-equiv \
+                    $(REVISION_NAME)-signoff-early
 
 .PHONY: test test-function test-layout test-grade
-test: $(ECO_SRC)/design.json $(GRADE_SRC)/design.json $(DENSE_SRC)/design.json $(DENSE_ECO_SRC)/design.json
+test: $(ECO_SRC)/design.json $(GRADE_SRC)/design.json $(DENSE_SRC)/design.json $(REVISION_SRC)/design.json
 	$(MAKE) --no-print-directory -j 3 --output-sync=target test-function test-layout test-grade
 
 test-function:
@@ -110,12 +118,12 @@ test-grade:
 # Rebuilds every level to GDS and runs the sign-off command with its record
 # and the project's own checks, each beside its bad case: release 1.0, then
 # revision 1.1 on the layout of its ECO stage, the 1,100 MHz grade and the
-# dense derivative, then revision 1.2 on the layout of the derivative's
-# metal-only ECO. The property checks of the mutant survivors, on the
-# sources of 1.0 and on the grade's, run in a second lane beside them, and
-# those on the derivative's sources and on its revision 1.2 copy in a
-# third, since each set takes most of an hour on three threads. Every step runs; any failure fails the
-# target.
+# dense derivative, then revision 1.3 laid out on the derivative's
+# floorplan. The property checks of the mutant survivors, on the sources
+# of 1.0 and on the grade's, run in a second lane beside them, and those on
+# the derivative's sources and on the revision 1.3 copy in a third, since
+# each set takes most of an hour on three threads. Every step runs; any
+# failure fails the target.
 OWN_CHECKS = reset-xcheck reset-xcheck-bad scan-sim scan-sim-bad \
              clock-measure clock-measure-bad hold-report hold-report-bad \
              cell-targets cell-targets-bad check-floorplan eco-bad \
@@ -124,18 +132,18 @@ OWN_CHECKS = reset-xcheck reset-xcheck-bad scan-sim scan-sim-bad \
 PROOF_STEPS = slice-proof slice-proof-bad mutant-proof mutant-proof-bad $(GRADE_PROOFS)
 
 .PHONY: signoff signoff-levels signoff-proofs signoff-proofs-dense signoff-run signoff-own
-signoff: final $(GRADE_SRC)/design.json $(DENSE_SRC)/design.json $(DENSE_ECO_SRC)/design.json
+signoff: final $(GRADE_SRC)/design.json $(DENSE_SRC)/design.json $(REVISION_SRC)/design.json
 	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-levels signoff-proofs signoff-proofs-dense
 
 signoff-levels:
 	MAKEFLAGS= scripts/run_steps.sh signoff-run signoff-own signoff-$(ECO_NAME) signoff-$(GRADE_NAME) \
-	    signoff-$(DENSE_NAME) signoff-$(DENSE_ECO_NAME)
+	    signoff-$(DENSE_NAME) signoff-$(REVISION_NAME)
 
 signoff-proofs:
 	MAKEFLAGS= scripts/run_steps.sh $(PROOF_STEPS)
 
 signoff-proofs-dense:
-	MAKEFLAGS= scripts/run_steps.sh $(DENSE_PROOFS) $(DENSE_ECO_PROOFS)
+	MAKEFLAGS= scripts/run_steps.sh $(DENSE_PROOFS) $(REVISION_PROOFS)
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/frm

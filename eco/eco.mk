@@ -240,7 +240,7 @@ eco-flag-mutants: $(ECO_SRC)/design.json
 .PHONY: gds-digest gds-digest-bad
 gds-digest:
 	$(PYTHON) $(FRM_ROOT)/scripts/gds_digest.py $(RESULTS)/6_final.gds \
-	    $(foreach level,$(ECO_BUILD_DIR) $(GRADE_BUILD_DIR) $(DENSE_BUILD_DIR) $(DENSE_ECO_BUILD_DIR),$(level)/results/asap7/frm/base/6_final.gds)
+	    $(foreach level,$(ECO_BUILD_DIR) $(GRADE_BUILD_DIR) $(DENSE_BUILD_DIR) $(REVISION_BUILD_DIR),$(level)/results/asap7/frm/base/6_final.gds)
 
 gds-digest-bad:
 	$(PYTHON) $(FRM_ROOT)/tests/cases/gds_digest_bad/flip.py $(RESULTS)/6_final.gds $(BUILD_DIR)/gds_digest_bad.gds

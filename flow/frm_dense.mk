@@ -10,10 +10,13 @@ DENSE_CONFIG     = $(FRM_ROOT)/flow/config_dense.mk
 DENSE_SDC        = constraints/frm_func.sdc
 DENSE_SHIFT_SDC  = constraints/frm_shift.sdc
 DENSE_CORES     ?= 8
+DENSE_FUNCTION_CORES ?= 4
 
 # Revision 1.1 is the derivative's function, and its patches come first.
-# The derivative's own changes, where it has any, follow from dense/.
-DENSE_PATCHES    = $(ECO_PATCHES) $(sort $(wildcard $(FRM_ROOT)/dense/*.patch))
+# The derivative's own changes, where it has any, follow from dense/, and
+# a later revision laid out on the derivative's floorplan adds its own.
+DENSE_REVISION_PATCHES ?=
+DENSE_PATCHES    = $(ECO_PATCHES) $(sort $(wildcard $(FRM_ROOT)/dense/*.patch)) $(DENSE_REVISION_PATCHES)
 DENSE_SOURCES    = $(sort $(shell find rtl tb model tests/cases -type f -not -name '*.pyc') design.json $(DENSE_PATCHES))
 
 $(eval $(call content_stamp,$(DENSE_NAME)_source,$(DENSE_SOURCES),$(DENSE_BUILD)))
@@ -138,6 +141,19 @@ $(DENSE_NAME)-placed-floorplan: $(DENSE_NAME)-place
 # ---------------------------------------------------------------------------
 
 DENSE_CONFIG_TOML = signoff/$(DENSE_NAME).toml
+
+# The copy's model, with its vectors and bad cases, and the sign-off
+# command's function checks on the copy, for CI
+.PHONY: $(DENSE_NAME)-model-test $(DENSE_NAME)-function
+$(DENSE_NAME)-model-test: $(DENSE_SRC)/design.json
+	$(PYTHON) $(DENSE_SRC)/model/frm_model.py selftest
+	$(PYTHON) $(DENSE_SRC)/model/frm_model.py check $(DENSE_SRC)/tests/cases
+	$(PYTHON) $(DENSE_SRC)/model/frm_model.py check --reject $(DENSE_SRC)/tests/cases/model_bad
+	$(PYTHON) $(DENSE_SRC)/model/gen_vectors.py --seed $(VECTOR_SEED) --output $(DENSE_SRC)/tests/cases --check
+
+$(DENSE_NAME)-function: $(DENSE_SRC)/design.json
+	signoff run $(DENSE_CONFIG_TOML) -j $(DENSE_FUNCTION_CORES) --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/$(DENSE_NAME)_function
 
 .PHONY: signoff-$(DENSE_NAME) signoff-run-$(DENSE_NAME) signoff-own-$(DENSE_NAME) $(DENSE_NAME)-signoff-early
 signoff-$(DENSE_NAME): $(DENSE_NAME)-final

@@ -13,12 +13,12 @@ VIEW_STEMS     = $(foreach corner,$(VERIFY_CORNERS),$(VIEW_DIR)/timing_$(corner)
 VIEW_LAYOUT   ?= $(RESULTS)/6_final.gds
 
 # Release 1.0 from the flow, revision 1.1 from its ECO stage, then the
-# 1,100 MHz grade and the dense derivative from their own flows, and
-# revision 1.2 from the derivative's metal-only ECO
+# 1,100 MHz grade, the dense derivative and revision 1.3 on its floorplan
+# from their own flows
 .PHONY: views
 views:
 	$(FRM_ROOT)/scripts/run_steps.sh layout-views $(ECO_NAME)-views $(GRADE_NAME)-views $(DENSE_NAME)-views \
-	    $(DENSE_ECO_NAME)-views
+	    $(REVISION_NAME)-views
 
 # Liberty at each corner, constraints of each mode, abstract, netlist,
 # parasitics, GDS, routed database and pin order, all from the final layout,

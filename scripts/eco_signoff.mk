@@ -30,6 +30,12 @@ $(ECO_CHECK_STEPS): $(ECO_NAME)-%:
 
 $(ECO_NAME)-reset-xcheck: eco-source
 
+# The early sign-off on the synthesized netlist of the patched copy, since
+# CI does not build the ECO's layout
+.PHONY: $(ECO_NAME)-signoff-early
+$(ECO_NAME)-signoff-early: eco-synth
+	signoff run $(ECO_CONFIG) --early $(ECO_BUILD_DIR)/synth/frm_top.v --out $(SIGNOFF_OUT)/frm_$(ECO_NAME)_early
+
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
