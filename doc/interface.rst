@@ -151,7 +151,7 @@ Every control word with a CRC error adds one to ``CRC_ERRORS``, whatever the
 packet state. A burst word with both an EOP and an SOP ends the open packet
 first and then opens the next one. A burst word with an EOP and no SOP only
 ends the packet, and its channel is not checked. The two rows for burst
-words without SOP apply only to words without an EOP. A CRC error on such a word marks both packets errored,
+words without SOP apply only to words without an EOP. A CRC error on a burst word with both an EOP and an SOP marks both packets errored,
 since the CRC cannot show whether the closed burst or the word itself was
 corrupted. A CRC error on a burst word with SOP marks the new packet errored
 for the same reason, so that a corrupted channel field never delivers a
@@ -214,10 +214,17 @@ at edge ``n + 6``, or at edge ``n + 7`` when all three of these hold:
 The buffer is read only in ``clk_core`` cycles that begin at a rising
 ``clk_fab`` edge, and only while a committed word that holds a good segment
 waits to be read. Words that hold only segments of errored packets are never
-read. A packet that ends while no committed good segment waits to be read
-therefore commits at ``n + 6``. While ``fab_ready`` is high and committed good
-segments wait to be read, the buffer is read in every cycle that begins at a
-rising ``clk_fab`` edge.
+read. Each such word takes one of those cycles, whether ``fab_ready`` is high
+or low, and is freed then. A packet that ends while no committed good segment
+waits to be read therefore commits at ``n + 6``.
+
+The reader reads at most four words ahead of the output (the output register
+and three skid words), so with ``fab_ready`` low the block holds the 256 words
+of the buffer and four read ahead. While ``fab_ready`` is low, or while
+committed good segments have not waited to be read since it rose, whether
+the buffer is read in the cycle that begins at edge ``n + 4`` is free, so a
+packet that meets the first two conditions then commits at ``n + 6`` or
+``n + 7``.
 
 After a core reset the first stored packet starts at segment 0 of a word.
 Every committed packet, good or errored, takes one segment for each data
@@ -238,6 +245,8 @@ high while no word is offered.
 Segments carry packet data in order: segment 0 before segment 15, and a word
 before the next word. A segment with ``fab_valid`` low carries nothing, and
 its other outputs have no meaning. Valid segments need not be contiguous.
+Segment ``s`` of an output word is segment ``s`` of the buffer word that was
+read (section 4), the closing word of a core reset (section 7.1) excepted.
 In a valid segment with ``fab_eop`` low, ``fab_empty`` is 0. The unused
 bytes of a last segment have no meaning.
 
@@ -270,7 +279,11 @@ The block takes eight blocks in every ``clk_core`` cycle with any mix of data,
 idle and control words, including back-to-back 64-byte packets. While
 ``fab_ready`` is high it delivers sixteen valid segments in every ``clk_fab``
 cycle for as long as the buffer holds committed good packets whose segments
-fill the words.
+fill the words. A stored word that holds only segments of errored packets
+takes one read cycle of the buffer (section 4), so it may leave one
+``clk_fab`` cycle without an output word. A word read before all its
+segments were committed (section 8.3) leaves in two output words, so at the
+start of a drain the rate holds from the words after it.
 
 6. Registers
 ============
@@ -285,7 +298,9 @@ sets above ``STAT_CHANNELS`` among them, return 0 and
 writes to any address but ``CONTROL`` are ignored, both with an OKAY response.
 A read of a counter takes wait states and ends within 8 ``clk_fab`` cycles of
 its address phase. Other registers respond without wait states. An ERROR
-response takes two cycles, as AHB-Lite requires.
+response takes two cycles, as AHB-Lite requires, and ``ahb_hrdata`` is 0 in
+both. While no data phase of the slave is in progress, ``ahb_hreadyout`` is
+high and ``ahb_hresp`` low, except while a fab reset lasts.
 
 6.2 Register map
 ----------------
@@ -296,7 +311,7 @@ The block-wide registers sit at the bottom of the map.
 Offset     Name                 Type  Function
 =========  ===================  ====  ============================================================
 ``0x000``  ``ID``               RO    ``0x46524D01`` (changed in revision 1.1)
-``0x004``  ``CONFIG``           RO    bits 7:0 ``STAT_CHANNELS``
+``0x004``  ``CONFIG``           RO    bits 7:0 ``STAT_CHANNELS``, other bits read 0
 ``0x008``  ``CONTROL``          WO    write 1 to bit 0 to clear every counter; reads 0
                                       (bit 1 added in revision 1.1)
 ``0x00C``  ``STATUS``           RO    bit 0: the core is out of reset; other bits 0
@@ -357,9 +372,13 @@ The AHB-Lite slave sees the core reset through a synchronizer of its own in
 the ``clk_fab`` domain, so for the register port the core reset lasts from
 two ``clk_fab`` cycles after ``rst_core_n`` falls to two ``clk_fab`` cycles
 after it rises. An access whose address phase falls in that window to
-``0x010`` or above ends with ERROR. An access in any later cycle, the first
+``0x010`` or above ends with ERROR, and so does a counter read whose wait
+states reach the window. An access in any later cycle, the first
 one included, ends with OKAY, and a counter access then takes wait states
-until the core answers.
+until the core answers. ``STATUS`` bit 0 reads 0 in every read sampled in
+the window and 1 from the third ``clk_fab`` cycle after it. The reads in the
+``clk_fab`` cycle before the window and in the two after it may return
+either.
 
 7.2 Fabric reset
 ----------------
@@ -374,7 +393,8 @@ reset alone has these effects:
   delivery resumes with the first packet of which no segment had been read;
 - ``ahb_hreadyout`` is low while it lasts, so a data phase in progress waits,
   and a transfer whose address phase was taken in that time is not lost; after
-  the release each such transfer ends with a two-cycle ERROR response;
+  the release each such transfer ends with a two-cycle ERROR response, and
+  a write among them changes nothing;
 - the core keeps receiving; packets that arrive while the output cannot drain
   fill the buffer and may overflow.
 
@@ -400,17 +420,26 @@ resource, or states that their order is free.
 
 The counters live in the ``clk_core`` domain. A read takes its value in one
 ``clk_core`` cycle within the wait states. An update in that cycle may or may
-not be included: the order is free. A clear in the same cycle as an update
-leaves the counter at the update's increment, so no event after the clear is
-lost. A clear that is written while a counter read is in its wait states may
-take effect before or after the read's sample: the order is free.
+not be included: the order is free. A clear that is written while a counter
+read is in its wait states may take effect before or after the read's
+sample: the order is free.
+
+Every counter but ``COMMIT_LATENCY`` counts its event at or before
+``clk_core`` edge ``n + 6``, where ``n`` is the edge that loads the word that
+decides it into the input register (for a packet, its EOP word).
+``COMMIT_LATENCY`` takes a packet's time two ``clk_core`` cycles after its
+commit. A ``CONTROL`` write with bit 0 set whose address phase is sampled at
+``clk_fab`` edge ``W`` clears the counters at ``clk_core`` edge ``W + 5``, as
+bit 1 clears ``OVERFLOW`` (section 10.2). An event counted at that edge or
+later is kept.
 
 8.2 48-bit byte counters
 ------------------------
 
 Reading ``BYTES_LO`` of any channel returns bits 31:0 and latches bits 47:32
 of the same count into one holding register. Reading ``BYTES_HI`` of any
-channel returns that holding register. A 48-bit value is therefore read low
+channel returns that holding register, which a core reset clears and a
+``CONTROL`` write leaves. A 48-bit value is therefore read low
 word first, then high word, with no other ``BYTES_LO`` read in between. At the
 full input rate of 64 GB/s the low word wraps about every 67 ms and the whole
 counter about every 73 minutes. A ``PKTS`` counter wraps after about 4.8 s at
@@ -441,7 +470,8 @@ rules of section 7.2.
 With ``test_mode`` high, ``scan_clk`` drives both clock trees, the
 synchronized resets are held inactive, and ``scan_en`` high shifts the 16 scan
 chains from ``scan_in`` to ``scan_out``. Functional operation needs
-``test_mode`` and ``scan_en`` low.
+``test_mode`` and ``scan_en`` low, and then ``scan_clk`` and ``scan_in`` are
+ignored.
 
 10. Revision 1.1
 ================
@@ -471,7 +501,7 @@ Register     Revision 1.0                 Revision 1.1
 Every packet removed because the buffer was full (section 4) sets
 ``OVERFLOW``, at the clock edge that adds one to ``OVERFLOW_DROPS``, so the
 flag follows that counter exactly. An errored packet that runs out of
-buffer, and a runt whose blocks in its first input cycle do not fit, are
+buffer, and a runt whose blocks in an input cycle before its last do not fit, are
 counted there as well and set the flag. Runts, errored packets and CRC
 errors that the counter does not count leave the flag as it is. The flag
 stays set until a ``CONTROL`` write with bit 1 set or a core reset clears

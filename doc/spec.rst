@@ -255,7 +255,7 @@ masks the segments of errored packets and frees a word once it has passed
 it. A word whose later segments were not committed when it was read is read
 again, and only its new segments are then valid. Reads are issued against
 credits for the gearbox's skid buffer, so a word in flight always has a place
-when ``fab_ready`` falls. Draining a full buffer gives 16 segments per
+when ``fab_ready`` falls. Draining a full buffer of good packets gives 16 segments per
 ``clk_fab`` cycle while ``fab_ready`` is high.
 
 The kit's behavioral model of these SRAMs ORs each write into the old
