@@ -16,24 +16,29 @@
 -- picks the fab_ready pattern of a run, 0 always high, 1 high every other
 -- clk_fab cycle, 2 high two cycles in four. PACKET_LIMIT bounds the packets
 -- of a run and MAX_LENGTH their stored segments, 0 leaving either free.
+--
+-- OVERFLOW_RULE keeps the earlier rule so that its counterexample can be
+-- reproduced. 0 discards a packet that starts in the group in which the open
+-- packet overflows, 1 places it from the rewound packet's first segment.
 const
-  WORDS        : 3;
-  SEGMENTS     : 4;
-  POSITIONS    : WORDS * SEGMENTS;
-  SLICES       : SEGMENTS / 2;
-  MIN_SEGMENTS : 2;
-  SKID         : 3;
-  PLACES       : SKID + 1;
-  CREDITS      : PLACES;
-  PREFETCH     : 3;
-  TAIL         : 4;
-  DESC_ENTRIES : 8;
-  PACKETS      : 12;
-  INDEXES      : 2;
-  READY        : 0;
-  PACKET_LIMIT : 0;
-  MAX_LENGTH   : 0;
-  STALL_LIMIT  : 12;
+  WORDS         : 3;
+  SEGMENTS      : 4;
+  POSITIONS     : WORDS * SEGMENTS;
+  SLICES        : SEGMENTS / 2;
+  MIN_SEGMENTS  : 2;
+  SKID          : 3;
+  PLACES        : SKID + 1;
+  CREDITS       : PLACES;
+  PREFETCH      : 3;
+  TAIL          : 4;
+  DESC_ENTRIES  : 8;
+  PACKETS       : 12;
+  INDEXES       : 2;
+  READY         : 0;
+  PACKET_LIMIT  : 0;
+  MAX_LENGTH    : 0;
+  STALL_LIMIT   : 12;
+  OVERFLOW_RULE : 1;
 
 type
   PositionT : 0..POSITIONS-1;
@@ -464,6 +469,7 @@ begin
   input_length := 0;
   input_index := 0;
   input_discard := full | occupied = POSITIONS;
+  assert !input_discard | occupied = POSITIONS "packet discarded at its start with room in the buffer";
   if input_discard then
     input_length := MIN_SEGMENTS + 1;
     undefine input_index;
@@ -996,7 +1002,8 @@ begin
   case SHAPE_END_NEW:
     Block(overflow);
     EndPacket(ending);
-    OpenPacket(overflow);
+    cover OVERFLOW_RULE = 0 | overflow "packet starts where an overflowed packet was rewound";
+    OpenPacket(overflow & OVERFLOW_RULE = 0);
     Block(overflow);
   case SHAPE_NEW_CONTINUE:
     OpenPacket(false);

@@ -85,7 +85,8 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 MODEL_EARLIER := frm_sequence:sop_crc_unmarked:SOP_CRC_RULE=0:corrupted.packet.committed.as.good \
                  frm_sequence:runt_rewind_only:RUNT_RULE=0:block.placed.after.a.rewound.packet \
                  frm_sequence:runt_same_cycle_only:RUNT_RULE=1:block.placed.after.a.rewound.packet \
-                 frm_buffer:credit_above_places:READY=2,MAX_LENGTH=2,CREDITS=PLACES+1:skid.buffer.overflow
+                 frm_buffer:credit_above_places:READY=2,MAX_LENGTH=2,CREDITS=PLACES+1:skid.buffer.overflow \
+                 frm_buffer:overflow_start_discarded:OVERFLOW_RULE=0:packet.discarded.at.its.start.with.room.in.the.buffer
 
 model-counterexamples:
 	mkdir -p $(MODEL_BUILD)

@@ -1,0 +1,359 @@
+diff --git a/rtl/frm_ahb.sv b/rtl/frm_ahb.sv
+index 3f5f8e6..206e901 100644
+--- a/rtl/frm_ahb.sv
++++ b/rtl/frm_ahb.sv
+@@ -8,6 +8,7 @@ module frm_ahb #(
+     input  logic        clk_fab,
+     input  logic        fab_reset,
+     input  logic        core_reset_fab,
++    input  logic        test_mode,
+ 
+     input  logic        ahb_hsel,
+     input  logic [11:0] ahb_haddr,
+@@ -88,22 +89,17 @@ module frm_ahb #(
+     // Pending transfer
+     // -----------------------------------------------------------------------
+ 
+-    // The flag marks a data phase of this slave that has not ended. It keeps
+-    // counting through a fab reset alone, so that a transfer caught by the
+-    // reset still gets its ERROR response after the release.
+-    logic both_resets;
++    // The flag marks a data phase of this slave that has not ended. No reset
++    // clears it, so that a transfer caught by a fab reset, with or without
++    // a core reset, still gets its ERROR response after the release. At
++    // power-up the bus in its own reset holds ahb_hready high and clears it.
+     logic transfer_pending;
+     logic transfer_pending_next;
+ 
+-    assign both_resets           = fab_reset & core_reset_fab;
+     assign transfer_pending_next = ahb_hready ? address_phase : transfer_pending;
+ 
+     always_ff @(posedge clk_fab) begin
+-        if (both_resets) begin
+-            transfer_pending <= 1'b0;
+-        end else begin
+-            transfer_pending <= transfer_pending_next;
+-        end
++        transfer_pending <= transfer_pending_next;
+     end
+ 
+     // -----------------------------------------------------------------------
+@@ -129,18 +125,10 @@ module frm_ahb #(
+     assign bus_free = (state == STATE_READY) || (state == STATE_ERROR_SECOND);
+ 
+     always_ff @(posedge clk_fab) begin
+-        if (both_resets) begin
+-            state               <= STATE_READY;
+-            ready_register      <= 1'b1;
+-            error_register      <= 1'b0;
+-            read_data           <= '0;
+-            control_write       <= 1'b0;
+-            stat_request_fab    <= 1'b0;
+-            stat_clear_fab      <= 1'b0;
+-            stat_flag_clear_fab <= 1'b0;
+-        end else if (fab_reset) begin
+-            // The outputs are masked while the reset lasts. These values
+-            // give the first cycle after the release.
++        if (fab_reset) begin
++            // ahb_hresp is masked while the reset lasts, and ahb_hreadyout
++            // too unless a core reset overlaps it. These values give the
++            // first cycle after the release.
+             ready_register      <= ~transfer_pending_next;
+             error_register      <= transfer_pending_next;
+             read_data           <= '0;
+@@ -241,8 +229,8 @@ module frm_ahb #(
+     // Outputs
+     // -----------------------------------------------------------------------
+ 
+-    // A fab reset alone holds the bus in wait states. Both resets together
+-    // leave it ready, as at power-up.
++    // A fab reset alone holds the bus in wait states. With both resets the
++    // bus is ready unless a transfer waits for the end of the fab reset.
+     logic fab_reset_alone;
+ 
+     assign fab_reset_alone = fab_reset & ~core_reset_fab;
+@@ -251,7 +239,7 @@ module frm_ahb #(
+     assign ahb_hrdata      = read_data;
+ 
+     pending_matches_wait :
+-        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0)
++        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0 || test_mode !== 1'b0)
+                          (state != STATE_WAIT && state != STATE_WAIT_CORE) || transfer_pending);
+ 
+ endmodule
+diff --git a/rtl/frm_gearbox.sv b/rtl/frm_gearbox.sv
+index 42d30ba..d82f837 100644
+--- a/rtl/frm_gearbox.sv
++++ b/rtl/frm_gearbox.sv
+@@ -342,15 +342,15 @@ module frm_gearbox #(
+     // -----------------------------------------------------------------------
+ 
+     skid_never_overflows :
+-        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0)
++        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0 || test_mode !== 1'b0)
+                          !skid_write || (skid_count < COUNT_BITS'(SKID_WORDS)));
+ 
+     word_has_credit :
+-        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0)
++        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0 || test_mode !== 1'b0)
+                          !arrive || (outstanding != '0));
+ 
+     output_load_when_free :
+-        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0)
++        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0 || test_mode !== 1'b0)
+                          !output_load || output_free);
+ 
+ endmodule
+diff --git a/rtl/frm_packer.sv b/rtl/frm_packer.sv
+index d8d6695..0ac6025 100644
+--- a/rtl/frm_packer.sv
++++ b/rtl/frm_packer.sv
+@@ -7,6 +7,7 @@ module frm_packer #(
+ ) (
+     input  logic                         clk_core,
+     input  logic                         core_reset,
++    input  logic                         test_mode,
+     input  logic                         core_phase,
+ 
+     // Compacted stream
+@@ -106,6 +107,7 @@ module frm_packer #(
+     logic                          runt_end;
+     logic                          commit_end;
+     logic                          overflow_end;
++    logic                          rewind_end;
+     logic                          continuing;
+     logic                          overflow_mid;
+     logic                          rewind;
+@@ -129,10 +131,13 @@ module frm_packer #(
+     assign overflow_end = end_stored && !cmp_end_runt && !end_fits;
+     assign continuing = storing && !cmp_end;
+     assign overflow_mid = continuing && !all_fit;
+-    assign rewind = runt_end || overflow_end || overflow_mid;
++    assign rewind_end = runt_end || overflow_end;
++    assign rewind = rewind_end || overflow_mid;
+ 
++    // A packet that starts in the group of a runt's end or of an overflow
++    // at an end is placed from the rewound packet's first segment.
+     always_comb begin
+-        if (runt_end) begin
++        if (rewind_end) begin
+             new_fits = new_fit_start;
+         end else if (commit_end) begin
+             new_fits = all_fit;
+@@ -141,7 +146,7 @@ module frm_packer #(
+         end
+     end
+ 
+-    assign new_stored = cmp_start && !overflow_end && new_fits;
++    assign new_stored = cmp_start && new_fits;
+     assign new_dropped = cmp_start && !new_stored;
+ 
+     // Positions after each outcome, summed ahead of the decisions
+@@ -184,7 +189,7 @@ module frm_packer #(
+     logic                          full_start_after;
+ 
+     always_comb begin
+-        if (runt_end) begin
++        if (rewind_end) begin
+             place_rebase = 1'b1;
+             place_base = start_minus_end;
+             lane_low = end_lanes;
+@@ -193,7 +198,7 @@ module frm_packer #(
+             start_after = start_position;
+             full_after = new_stored ? taken_start_new : taken_start;
+             full_start_after = taken_start;
+-        end else if (overflow_end || overflow_mid) begin
++        end else if (overflow_mid) begin
+             place_rebase = 1'b1;
+             place_base = start_position[POSITION_BITS-1:0];
+             lane_low = 4'd0;
+@@ -338,6 +343,7 @@ module frm_packer #(
+         ) u_slice (
+             .clk_core               (clk_core),
+             .core_reset             (core_reset),
++            .test_mode              (test_mode),
+             .broadcast_data         (broadcast_data),
+             .broadcast_rebase       (broadcast_rebase),
+             .broadcast_place_base   (broadcast_place_base),
+@@ -550,22 +556,23 @@ module frm_packer #(
+     // Checks
+     // -----------------------------------------------------------------------
+ 
+-    // The checks rest while the core reset is high, or still unknown at
+-    // power-up in a four-state simulation.
++    // The checks rest while test_mode or the core reset is high, or still
++    // unknown in a four-state simulation. Test mode holds the reset inactive,
++    // so test_mode itself stops the checks while scan_clk clocks both trees.
+ 
+     // The interface allows 10 cycles from the EOP word in the input register
+     // to the commit of its descriptor.
+-    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) !latency_valid || latency_cycles <= 5'(LATENCY_LIMIT));
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) !latency_valid || latency_cycles <= 5'(LATENCY_LIMIT));
+ 
+     // Tail queue bounds
+-    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) tail_kept + TAIL_BITS'(broadcast_commit) <= TAIL_BITS'(TAIL));
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) tail_kept + TAIL_BITS'(broadcast_commit) <= TAIL_BITS'(TAIL));
+ 
+-    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) TAIL_BITS'(removed) <= tail_committed);
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) TAIL_BITS'(removed) <= tail_committed);
+ 
+     // Tags of uncommitted packets stay apart from the open packet's tag
+-    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) uncommitted < TAIL_BITS'(TAGS));
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) uncommitted < TAIL_BITS'(TAGS));
+ 
+     // Packets of 8 or more segments never fill the descriptor SRAM
+-    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) !write_pair || pairs_stored < (PAIR_BITS+1)'(1 << PAIR_BITS));
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) !write_pair || pairs_stored < (PAIR_BITS+1)'(1 << PAIR_BITS));
+ 
+ endmodule
+diff --git a/rtl/frm_packer_slice.sv b/rtl/frm_packer_slice.sv
+index acb43e4..16848f8 100644
+--- a/rtl/frm_packer_slice.sv
++++ b/rtl/frm_packer_slice.sv
+@@ -9,6 +9,7 @@ module frm_packer_slice #(
+ ) (
+     input  logic                       clk_core,
+     input  logic                       core_reset,
++    input  logic                       test_mode,
+ 
+     // Group broadcast
+     input  logic [511:0]               broadcast_data,
+@@ -254,8 +255,8 @@ module frm_packer_slice #(
+         .rdata (read_data)
+     );
+ 
+-    // No row is left unwritten at a read. The check rests while the core
+-    // reset is high or still unknown.
+-    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) !(vacate && read_enable));
++    // No row is left unwritten at a read. The check rests while test_mode
++    // or the core reset is high or still unknown.
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) !(vacate && read_enable));
+ 
+ endmodule
+diff --git a/rtl/frm_phase.sv b/rtl/frm_phase.sv
+index c7ce3f8..8a834d3 100644
+--- a/rtl/frm_phase.sv
++++ b/rtl/frm_phase.sv
+@@ -7,6 +7,7 @@ module frm_phase (
+     input  logic clk_fab,
+     input  logic core_reset,
+     input  logic core_reset_fab,
++    input  logic test_mode,
+     output logic core_phase
+ );
+ 
+@@ -50,7 +51,7 @@ module frm_phase (
+ 
+     // In the cycle marked by core_phase, clk_fab is high at the falling edge
+     core_phase_matches_fab :
+-        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0)
++        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0)
+                          !core_phase || clk_fab);
+ 
+ endmodule
+diff --git a/rtl/frm_reader.sv b/rtl/frm_reader.sv
+index 6f47839..8839848 100644
+--- a/rtl/frm_reader.sv
++++ b/rtl/frm_reader.sv
+@@ -11,6 +11,7 @@ module frm_reader #(
+     input  logic                         clk_fab,
+     input  logic                         core_reset,
+     input  logic                         fab_reset_core,
++    input  logic                         test_mode,
+     input  logic                         core_phase,
+ 
+     // Descriptors
+@@ -340,15 +341,16 @@ module frm_reader #(
+     // Checks
+     // -----------------------------------------------------------------------
+ 
+-    // The checks rest while the core reset is high, or still unknown at
+-    // power-up in a four-state simulation.
++    // The checks rest while test_mode or the core reset is high, or still
++    // unknown in a four-state simulation. Test mode holds the reset inactive,
++    // so test_mode itself stops the checks while scan_clk clocks both trees.
+ 
+     // Crossing loads only while clk_fab is high
+-    assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0) !xfer_load || clk_fab);
++    assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) !xfer_load || clk_fab);
+ 
+-    assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0) !core_phase || clk_fab);
++    assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) !core_phase || clk_fab);
+ 
+     // Prefetch queue bound
+-    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) kept + 3'(desc_push_count) <= 3'(PREFETCH));
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) kept + 3'(desc_push_count) <= 3'(PREFETCH));
+ 
+ endmodule
+diff --git a/rtl/frm_stats.sv b/rtl/frm_stats.sv
+index f67dfd3..cd20e0b 100644
+--- a/rtl/frm_stats.sv
++++ b/rtl/frm_stats.sv
+@@ -64,7 +64,7 @@ module frm_stats #(
+     end
+ 
+     xfer_fab_enable_in_phase :
+-        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0)
++        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0)
+                          !core_phase || clk_fab);
+ 
+     // A captured request stays for two cycles; the second one is masked,
+@@ -259,7 +259,7 @@ module frm_stats #(
+     end
+ 
+     xfer_core_overflow_enable_in_phase :
+-        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0)
++        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0)
+                          !core_phase || clk_fab);
+ 
+     // -----------------------------------------------------------------------
+@@ -397,11 +397,11 @@ module frm_stats #(
+     end
+ 
+     xfer_core_enable_in_phase :
+-        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0)
++        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0)
+                          !rdata_load || clk_fab);
+ 
+     hop_valid_in_phase :
+-        assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
++        assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0)
+                          !hop_valid || core_phase);
+ 
+     always_ff @(posedge clk_core) begin
+diff --git a/rtl/frm_top.sv b/rtl/frm_top.sv
+index c32e2ae..b1c6723 100644
+--- a/rtl/frm_top.sv
++++ b/rtl/frm_top.sv
+@@ -115,6 +115,7 @@ module frm_top #(
+         .clk_fab        (fab_clock),
+         .core_reset     (core_reset),
+         .core_reset_fab (core_reset_fab),
++        .test_mode      (test_mode),
+         .core_phase     (core_phase)
+     );
+ 
+@@ -256,6 +257,7 @@ module frm_top #(
+     ) u_packer (
+         .clk_core           (core_clock),
+         .core_reset         (core_reset),
++        .test_mode          (test_mode),
+         .core_phase         (core_phase),
+         .cmp_count          (cmp_count),
+         .cmp_data           (cmp_data),
+@@ -305,6 +307,7 @@ module frm_top #(
+         .clk_fab            (fab_clock),
+         .core_reset         (core_reset),
+         .fab_reset_core     (fab_reset_core),
++        .test_mode          (test_mode),
+         .core_phase         (core_phase),
+         .desc_push_count    (desc_push_count),
+         .desc_push_data     (desc_push_data),
+@@ -397,6 +400,7 @@ module frm_top #(
+         .clk_fab          (fab_clock),
+         .fab_reset        (fab_reset),
+         .core_reset_fab   (core_reset_fab),
++        .test_mode        (test_mode),
+         .ahb_hsel         (ahb_hsel),
+         .ahb_haddr        (ahb_haddr),
+         .ahb_htrans       (ahb_htrans),
