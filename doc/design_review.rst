@@ -128,8 +128,8 @@ A second reading of the plan gave the cases below.
      - A fabric reset completes a pending AHB-Lite read as OKAY with false
        data.
      - medium
-     - A pending-transfer flag that only a reset of both domains clears holds
-       the data phase in wait states and ends it with ERROR.
+     - A pending-transfer flag that no reset clears holds the data phase in
+       wait states and ends it with ERROR after the fab reset.
      - ``fab_reset``
    * - S6
      - The hold budget omits the input pins, whose registers are clocked one
@@ -669,10 +669,18 @@ Each finding below was shown with a failing case.
        overlaps ends with OKAY, because both resets return the slave to its
        ready state. The plan said every such transfer ends in ERROR.
      - low
-     - The interface specification, section 13.3, gives that case as OKAY
-       with no data and the flag at 0, as in revision 1.0.
-     - The test ``access_both_resets`` of the revision 1.2 test patch
-       (run ``core_reset``)
+     - Both resets hold a transfer as a fab reset alone does, since no reset
+       clears the pending-transfer flag. A transfer caught by the fab reset
+       or taken while both resets are seen waits until the fab reset ends and
+       then ends with the two-cycle ERROR and no data, and the flag is not
+       set (interface specification, sections 7.3 and 13.3). With no
+       transfer waiting the slave stays ready.
+     - The tests ``access_both_resets_wait`` (a read taken in a fab reset,
+       then a core reset), ``access_both_resets_held`` (reads and a
+       ``CONTROL`` write taken while both resets are held) and
+       ``access_both_resets`` (run ``core_reset``); the access checker for
+       every transfer taken while both resets are seen; the reference
+       model's access error cases
 
 The reader also worked through and found sound: setup on the
 AHB-Lite inputs through the spare levels, hold at FF on the new paths from

@@ -95,7 +95,8 @@ later. The constraints bound each pin to its synchronizers by 1,000 ps
 (``rst_core_n``) or 2,000 ps (``rst_fab_n``), without a hold check.
 
 At power-up both resets must be asserted together for at least 8 ``clk_fab``
-cycles, with both clocks running and ``test_mode`` low. The interface
+cycles, with both clocks running, ``test_mode`` low and the AHB-Lite bus in
+its own reset, so that ``ahb_hready`` is high with no transfer. The interface
 specification sets no order for their release. A reset of one domain alone is allowed at any time,
 also for at least 8 ``clk_fab`` cycles. The table below summarizes what each
 reset alone does. The interface specification, section 7, gives the full

@@ -191,9 +191,12 @@ packet that finds the buffer full               removed from the buffer, counted
 
 A packet finds the buffer full when the writer needs a word that the reader
 has not yet freed. The rest of that packet is discarded and the part already
-stored is removed. A packet that starts while the buffer is full is
-discarded whole. A stored packet is never delivered in part, and every
-delivered packet is the packet that was received, in full.
+stored is removed. The removal frees that part for the packets that follow,
+including one whose SOP is in the same input cycle, and the next packet
+stored starts at the removed packet's first segment. A packet that starts
+while the buffer is full is discarded whole. A stored packet is never
+delivered in part, and every delivered packet is the packet that was
+received, in full.
 
 The time from the cycle in which an EOP word is in the input register to the
 clock edge that commits its descriptor is at most 10 ``clk_core`` cycles. The
@@ -392,22 +395,37 @@ reset alone has these effects:
   output is lost, and so is the rest of a packet that the output had begun;
   delivery resumes with the first packet of which no segment had been read;
 - ``ahb_hreadyout`` is low while it lasts, so a data phase in progress waits,
-  and a transfer whose address phase was taken in that time is not lost; after
-  the release each such transfer ends with a two-cycle ERROR response, and
-  a write among them changes nothing;
+  and a transfer whose address phase was taken in that time is not lost; each
+  such transfer ends with the two-cycle ERROR response, with ``ahb_hrdata``
+  0, in the first two ``clk_fab`` cycles after the reset ends, and a write
+  among them changes nothing;
 - the core keeps receiving; packets that arrive while the output cannot drain
   fill the buffer and may overflow.
 
-A word may be offered and a transfer accepted in the first ``clk_fab`` cycle
-after the reset ends.
+A word may be offered and, unless a transfer waits, a transfer accepted in
+the first ``clk_fab`` cycle after the reset ends.
 
 7.3 Both resets
 ---------------
 
-At power-up both resets must be asserted together for at least 8 ``clk_fab``
-cycles, while both clocks run. Every output is then defined: ``fab_valid``
-low, ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``scan_out`` low. A single
-reset must also last at least 8 ``clk_fab`` cycles.
+At power-up, and after shift mode, both resets must be asserted together for
+at least 8 ``clk_fab`` cycles, while both clocks run and the AHB-Lite bus is
+held in its own reset, with ``ahb_hready`` high and no transfer. Every output
+is then defined: ``fab_valid`` low, ``ahb_hreadyout`` high, ``ahb_hresp`` low
+and ``scan_out`` low. A single reset must also last at least 8 ``clk_fab``
+cycles.
+
+While the register port sees both resets, the slave holds transfers as in a
+fab reset alone (section 7.2). With no transfer waiting, ``ahb_hreadyout`` is
+high and ``ahb_hresp`` low, so the slave takes the next address phase. A
+transfer taken then, and one that a fab reset holds when a core reset
+overlaps it, waits with ``ahb_hreadyout`` and ``ahb_hresp`` low until the fab
+reset ends, whichever reset is released first. It then ends with the
+two-cycle ERROR response, with ``ahb_hrdata`` 0, in the first two ``clk_fab``
+cycles after the fab reset ends, so at the third rising ``clk_fab`` edge
+after the first one that samples ``rst_fab_n`` high. A write changes nothing.
+Because a transfer can wait through both resets, the slave relies on the
+bus reset at power-up to start with none.
 
 8. Shared resources
 ===================
@@ -462,7 +480,7 @@ operation. Packets whose EOP arrives in the cycles while the reset is taking
 effect may or may not be stored: the order of the reset and those packets is
 free, but every packet is delivered whole or not at all. The same holds for
 output words and AHB-Lite transfers around a fabric reset, apart from the
-rules of section 7.2.
+rules of sections 7.2 and 7.3.
 
 9. Test mode
 ============
@@ -603,8 +621,8 @@ The 1,100 MHz grade of the block runs ``clk_core`` at 1.1 GHz and
 ``clk_fab`` at 550 MHz, with the same alignment of their rising edges.
 Everything seen at its ports and in its registers is that of revision 1.1.
 The ports, the register map, ``ID`` (``0x46524D02``) and every rule of
-sections 1 to 10 hold as they stand, so firmware cannot tell the grade from
-revision 1.1 by its ID. Every rule that counts cycles keeps its count, and
+sections 1 to 10 hold as they stand for revision 1.1 (section 14), so
+firmware cannot tell the grade from revision 1.1 by its ID. Every rule that counts cycles keeps its count, and
 ``scan_clk`` stays at 100 MHz. The rates of section 5.3 keep their counts,
 eight blocks per ``clk_core`` cycle and sixteen segments per ``clk_fab``
 cycle, which is 563 Gb/s at each port against 512 Gb/s.
@@ -676,8 +694,8 @@ a bridge with a smaller port slot. Its function and its times are those of
 revision 1.1, at the clocks of sections 1 to 10 (``clk_core`` 1.0 GHz,
 ``clk_fab`` 500 MHz, ``scan_clk`` 100 MHz). The ports, the pin order, the
 register map, ``ID`` (``0x46524D02``) and every rule and time of sections
-1 to 10 hold as they stand, so firmware cannot tell the derivative from
-revision 1.1. Only the outline and the pin positions differ, and the
+1 to 10 hold as they stand for revision 1.1 (section 14), so firmware
+cannot tell the derivative from revision 1.1. Only the outline and the pin positions differ, and the
 integration notes, section 12, give them.
 
 The derivative carries spare cells for later metal-only changes. Their
@@ -802,14 +820,38 @@ fab reset alone                                 the flag is 0 from the edge at w
                                                 access after the release
 transfer caught by a fab reset                  ERROR response after the release, as in
                                                 section 7.2; the flag is not set
-both resets                                     every access ends with OKAY and no data, as
-                                                in revision 1.0, and the flag is 0
-illegal access caught by a fab reset that a     OKAY with no data, and the flag is 0, because
-core reset then overlaps                        both resets return the slave to its ready
-                                                state
+access while both resets are seen               ERROR response with no data once the fab
+                                                reset ends, as in section 7.3; the flag is 0
+                                                and the access does not set it
+transfer caught by a fab reset that a core      ERROR response once the fab reset ends, as in
+reset then overlaps                             section 7.3; the flag is not set
 first access after either reset alone           served as its class gives, with no wait
                                                 state but for a counter read
 ==============================================  ============================================
 
 In shift mode the slave's flops, the flag's among them, are scan flops of
 the ``clk_fab`` chains, and the flag holds no meaning until a fab reset.
+
+14. Revision 1.3
+================
+
+Revision 1.3 corrects two cases in which revisions 1.0 to 1.2 fail the
+rules of this document. Sections 1 to 13 give revision 1.3. Ports, pins,
+registers, ``ID`` (``0x46524D03``) and every other rule and time stay those
+of revision 1.2, so firmware sees no other difference. The following table
+gives the two cases.
+
+=======================================  ====================================  ==========================================
+Case                                     Revisions 1.0 to 1.2                  Revision 1.3
+=======================================  ====================================  ==========================================
+a packet whose SOP is in the input       discarded whole and counted in        stored from the removed packet's first
+cycle in which the open packet finds     ``OVERFLOW_DROPS``, even where it     segment when it fits from there (section
+the buffer full at its end               fits once that packet is removed      4); only the removed packet is counted
+a transfer taken while both resets are   ends with OKAY and no data, without   waits until the fab reset ends, then
+seen, or caught by a fab reset that a    a wait state once both resets reach   ends with the two-cycle ERROR response
+core reset then overlaps                 the register port                     (section 7.3)
+=======================================  ====================================  ==========================================
+
+Because a transfer can now wait through both resets, the AHB-Lite bus must
+be in its own reset at power-up, with ``ahb_hready`` high and no transfer
+(section 7.3).

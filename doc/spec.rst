@@ -349,9 +349,12 @@ synchronously. No other flop sees a raw reset. In test mode the synchronized
 resets are held inactive. The behavior of each reset alone is part of the
 interface specification. Inside the block it follows from three rules: the
 reader's credits and the gearbox's skid buffer are cleared by either reset
-and refilled only once both domains are out of reset, the AHB-Lite
-pending-transfer flag is cleared only when both resets are asserted, and the
-gearbox remembers an open output packet so that a core reset can close it.
+and refilled only once both domains are out of reset, no reset clears the
+AHB-Lite pending-transfer flag, and the gearbox remembers an open output
+packet so that a core reset can close it. A transfer that the fab reset
+holds therefore ends with ERROR after it, also while the core reset is
+asserted, and at power-up the bus reset clears the flag through
+``ahb_hready``.
 
 6. Floorplan
 ============
@@ -698,9 +701,12 @@ The model needed the following rules, which the specification takes.
    at SOP, marked as written.
 4. When the writer needs a word that the reader has not freed, the open
    packet is rewound and the rest of it is discarded. A packet that starts
-   in the same group is discarded whole, because it starts while the buffer
-   is full. Moving the following packet back to the rewound position would
-   put the overflow decision in the path of the write-offset update.
+   in the same group is placed from the rewound packet's first segment, as
+   after a runt, and is stored when its blocks of that group fit from there.
+   The rewind frees the words that the open packet held, so that packet does
+   not start while the buffer is full. The write offset selects between
+   positions summed ahead of the decision, so the choice adds no adder to
+   its path.
 5. The tail queue writes its two oldest entries to the descriptor SRAM in a
    write slot when it holds at least two and the SRAM part is not empty or
    the reader's prefetch is full. Otherwise the reader takes entries from
@@ -739,6 +745,8 @@ rate with fab_ready high                      with fab_ready always high, no rea
                                               credit
 rows and queues                               no slice holds a third row, no third commit waits,
                                               the tail queue and descriptor SRAM never overflow
+no loss at a packet's start                   a packet is discarded at its start only while every
+                                              position of the buffer is taken
 drain                                         in every run of cycles with no packet open and an
                                               empty group, some packet, word, descriptor or
                                               read position moves at least once in 12 clk_core
@@ -764,6 +772,8 @@ overflow rewinds the open packet                   all
 word left to be read again                         all
 errored packet masked                              all
 reader takes from the tail queue                   all
+packet starts where an overflowed packet was       all
+rewound
 buffer drained                                     all
 read waits for a credit                            fab_ready not always high
 skid buffer full                                   fab_ready high two cycles in four
@@ -775,10 +785,10 @@ descriptor SRAM holds a pair                       runs with short packets
 
 Each finding below is a counterexample of the models against the rules
 before this section, with the rule that the specification now takes. The
-earlier rules stay in the sequence model behind two constants.
-``make model-counterexamples`` checks that each still gives its trace, and
-that the buffer model with one credit more than the gearbox's four places
-stops on a skid buffer overflow.
+earlier rules stay in the models behind constants, two in the sequence
+model and one in the buffer model. ``make model-counterexamples`` checks that
+each still gives its trace, and that the buffer model with one credit more
+than the gearbox's four places stops on a skid buffer overflow.
 
 The following table lists the findings and their directed tests.
 
@@ -796,15 +806,18 @@ No.  Counterexample                               Rule taken                    
      one block, C's SOP in lane 0 of the next     (section 11.1)
      cycle cuts it off, and C's blocks follow
      B1 in the same group
-4    a packet starts in the group in which the    it is discarded whole (rule 4)            ``model_overflow_sop_same_cycle.txt``
-     open packet overflows
+4    a packet fills the buffer and needs its own  it is placed from the rewound packet's    ``model_overflow_sop_same_cycle.txt``
+     first word for its last block, and the next  first segment and stored when it fits
+     packet starts in the same group: the next    (rule 4)
+     packet is discarded with the buffer empty
 5    a runt is rewound while the row it shares    the slice takes the waiting row back      ``model_rewind_shared_row.txt``
      with the previous packet waits in its        (rule 3)
      slice
 ===  ===========================================  ========================================  ==================================
 
-Findings 1 to 3 were counterexamples of the sequence model. Findings 4 and 5
-are cases that the buffer model could not run without a rule. With its rules
+Findings 1 to 3 are counterexamples of the sequence model and finding 4 one
+of the buffer model. Finding 5 is a case that the buffer model could not run
+without a rule. With its rules
 every run of the buffer model is complete and finds no violation (section
 11.4). The runs do not reach the case of finding 5, so its directed test is
 its only check.
