@@ -48,3 +48,4 @@ eco12b,fbf9843,function,8,,,,,,,,,,"revision 1.2 copy: bench 16 of 16 in 12 runs
 eco12c,c2aa109,signoff,8,65980,14015,10197,67.0,13.8,0,9.1,0,0,"whole sign-off of revision 1.2 with the record: open on mutants alone, 28 passed, frozen 5 of 5, goals 8 of 8, nets rerouted 72; setup +13.8 ps, hold +9.1 ps; own checks 16 of 16"
 eco12d,81c4364,eco,8,65980,14015,10197,67.0,,,,0,0,"revision 1.2 ECO from a clean checkout on the derivative of rel13b: the mapping first stopped on the spare list's new State column; after the fix (5d791a5) the change set equals eco12a's, GDS digest c6ba0034... as eco12a, own checks 16 of 16, views pass"
 rel14,5d791a5,release,8,65980,14015,10197,67.0,13.8,0,9.1,0,0,"release 1.4 from a clean checkout: make signoff open on mutants alone for all five levels with every own check and survivor proof (98 steps); views and models pass; signoff --release on revision 1.2 fails on mutants alone, 29 passed, record 19 of 19; GDS digests of 1.0 to 1.3 as rel13b, 1.4 c6ba0034... as eco12c; CI 899 s on 7a934e3, alone"
+rev13a,d6713b7,signoff,8,66209,13944,10240,67.1,8.6,0,8.9,14,0,"revision 1.3 (eco/rev13) laid out afresh on the derivative's floorplan, level frm_dense_rev13; global route 14 tracks over the derated capacity with free tracks, detailed route 0 violations; trial sign-off without --record: 28 passed, mutants 25 of 30 with the five known survivors numbered 3, 9, 12, 23, 26, record needs --record; own checks 18 of 18; survivor proofs pass on the copy"
