@@ -649,3 +649,59 @@ Nets routed again                   none              72
 Power (E)                           96.3 mW           96.3 mW
 Static IR drop (E)                  0.74%             0.74%
 ==================================  ================  ================
+
+14. Revision 1.3 on the dense derivative
+========================================
+
+Revision 1.3 is laid out afresh from its RTL with the derivative's
+floorplan in the level ``frm_dense_rev13`` (specification, section 18). It
+replaces releases 1.3 and 1.4 in the chip.
+
+14.1 What changes for the chip
+------------------------------
+
+The outline, ports, pins and pin order are those of the derivative, which
+the sign-off command's frozen check holds to the derivative's routed
+layout. Every cell, the spare cells included, has a placement of its own,
+so the netlist, parasitics, GDS and timing views are new, and the chip
+takes them together, never mixed with those of releases 1.3 or 1.4. The
+ports see the behaviour of revision 1.2 with the two changes of the
+interface specification, section 14. One of them is a new condition of
+section 4: at power-up and after shift mode the AHB-Lite bus must be in its
+own reset, with ``ahb_hready`` high and no transfer, while both resets are
+asserted, because the slave's pending-transfer flag has no reset. The
+clocks, resets, port budgets and test of section 12 hold as they stand.
+
+14.2 Spare cells and chains
+---------------------------
+
+The 72 spare clusters of section 12.2 stand at the same grid sites, 792
+cells, none used. Their flops are on the ungated net of the nearest tree,
+55 on ``clk_core`` and 17 on ``clk_fab``, against 58 and 14 on the
+derivative, so the spare list of the level's views (``make
+frm_dense_rev13-views``) gives each cluster's flops anew. The chains hold
+848 to 892 flops, and chain 9 begins with the phase detector's sampler.
+
+14.3 Hand-off views and figures
+-------------------------------
+
+``make frm_dense_rev13-views``, which ``make views`` runs last, writes the
+views of section 9 into ``build/frm_dense_rev13/views``, each Liberty view
+in a session of its own with the corner check of section 9. The following
+table gives the figures of run ``rev13a``.
+
+==================================  ================  ================
+Figure                              Dense derivative  Revision 1.3
+==================================  ================  ================
+ID                                  ``0x46524D02``    ``0x46524D03``
+Setup slack, func, SS               +14.0 ps          +8.6 ps
+Hold slack, FF                      +9.1 ps           +8.9 ps
+``clk_core`` insertion, SS          252.3 ps          257.7 ps
+``clk_fab`` insertion, SS           242.8 ps          239.1 ps
+``clk_core`` skew, SS               31.3 ps           37.3 ps
+``clk_fab`` skew, SS                13.9 ps           13.2 ps
+Placed cells                        65,980            66,209
+Hold buffers                        379.3 um2, 3.72%  362.0 um2, 3.54%
+Power (E)                           96.3 mW           96.9 mW
+Static IR drop (E)                  0.74%             0.69%
+==================================  ================  ================

@@ -1827,3 +1827,97 @@ and the equivalence of its synthesized netlist. ``make signoff`` signs off
 the level after the derivative, and ``make views`` writes its views with
 the corner check. The level is release 1.4, not signed off while the
 mutant item of the sign-off command stays open (``signoff/pending``).
+
+18. Revision 1.3 on the dense derivative
+========================================
+
+Revision 1.3 corrects two faults of revision 1.2 that the requirements do
+not allow: a packet that starts in the input cycle in which another
+packet overflows at its end was lost although it fitted, and an AHB-Lite
+transfer taken while both resets hold ended with OKAY. It also makes the
+RTL's assertions rest in scan shift mode. The interface specification,
+sections 4, 7.3 and 14, gives the behaviour. The RTL and test changes are
+patches in ``eco/rev13/``, which make applies after those of revisions 1.1
+and 1.2. The level ``frm_dense_rev13`` lays the copy out afresh from its
+RTL with the derivative's flow, floorplan, settings and spare clusters, so
+it takes the place of releases 1.3 and 1.4 at the same pins on the same
+outline. The metal-only change of release 1.4 and its level
+``frm_dense_eco1`` are not built by ``make signoff`` or CI. Their scripts
+and configuration stay in the tree and run at commit ``141da85``.
+
+18.1 Logic
+----------
+
+The following table gives the changes.
+
+==================  =======================================================
+Unit                Change
+==================  =======================================================
+packer              an overflow at a packet's end takes a runt end's fit
+                    and placement (``rewind_end``): the new packet of the
+                    group is fitted from the start position and placed there
+slave               no reset clears the pending-transfer flag, and both
+                    resets take the fab reset's branch, so a held transfer
+                    ends with ERROR after the fab reset
+assertions          every concurrent assertion is disabled while
+                    ``test_mode`` is high, and the packer, its slices, the
+                    reader, the phase detector and the slave take
+                    ``test_mode`` for their checks alone
+==================  =======================================================
+
+The packer's change moves only the selects of two multiplexers onto
+positions that are summed ahead of the decision (section 11.2, rule 4), so
+the write offset keeps its logic depth. The slave's flag has no reset, so
+at power-up the AHB-Lite bus in its own reset, with ``ahb_hready`` high and
+no transfer, clears it (interface specification, section 7.3). The
+synthesized netlist of the assertion change alone is that of the RTL
+before it, byte for byte. The copy synthesizes to 51,234 cells and 13,944
+flops.
+
+18.2 Layout and timing
+----------------------
+
+The flow ran on eight threads to GDS in about 12 minutes (run ``rev13a``).
+Global routing ended with 14 tracks over the derated capacity on 14 gcell
+edges of M2 and M4 in the corridor above the descriptor SRAM, each with
+free tracks left, and detailed routing ended with 0 violations. The
+following table gives the sign-off figures of run ``rev13a`` beside those
+of the derivative in run ``dense5``.
+
+======================================  ===============  ===============
+Figure                                  Derivative       Revision 1.3
+======================================  ===============  ===============
+Setup slack, func, SS                   +14.0 ps         +8.6 ps
+Hold slack, FF                          +9.1 ps          +8.9 ps
+``clk_core`` insertion and skew, SS     252.3, 31.3 ps   257.7, 37.3 ps
+``clk_fab`` insertion and skew, SS      242.8, 13.9 ps   239.1, 13.2 ps
+Hold buffers                            379.27 um2       361.99 um2
+                                        3.72%            3.54%
+SLVT cells                              4.8%             5.5%
+Routed cells                            65,980           66,209
+Longest chain                           893 flops        892 flops
+Power (E)                               96.3 mW          96.9 mW
+Static IR drop (E)                      0.74%            0.69%
+======================================  ===============  ===============
+
+The worst setup path at SS is the half-cycle scan path into the phase
+sampler, as on the derivative. The worst register-to-register path at SS
+has +27.5 ps, in the CRC, and the packer's write offset is not among the
+worst paths.
+
+18.3 Checks and status
+----------------------
+
+The level's configuration, ``signoff/frm_dense_rev13.toml``, takes the
+locked limits of the derivative and a frozen table that holds ports, pins,
+pin order and outline to the derivative's routed layout. Its trial
+sign-off (run ``rev13a``) passed every check but mutants and the record,
+which only a run with ``--record`` writes. The draw catches 25 of 30, and
+its survivors 3, 9, 12, 23 and 26 are the five mutations that survive every
+other draw, so the row of the sign-off command in ``signoff/pending``
+stands for this level too, and the survivor proofs pass on its copy. The
+derivative's own checks pass on the level's layout with their bad cases.
+CI runs the copy's model test, the function checks with coverage and
+mutants, the reset simulation, placement with its floorplan and spare
+checks, equivalence and the early sign-off. ``make signoff`` signs off the
+level after the derivative.
