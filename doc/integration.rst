@@ -78,8 +78,9 @@ The block was timed with the two rising edges coincident at the pins and a
 hold uncertainty of 10 ps. The paths between the two clocks stay inside the
 block and are not in its Liberty views, so chip timing cannot check them.
 Skew between the two pins adds to the difference of the trees' arrivals at
-the crossing registers. That difference must stay within 80 ps, and in run
-``rel1`` it was 1.8 ps at SS, 0.5 ps at TT and 1.4 ps at FF. Pin skew
+the crossing registers. The widest difference between two registers that
+exchange data must stay within 80 ps, and on the layout of release 1.0 it
+was 30.6 ps at SS, 23.3 ps at TT and 19.9 ps at FF (run ``cross1``). Pin skew
 beyond the 10 ps of uncertainty was not timed.
 
 Insertion delay at SS in run ``rel1`` was 266.8 ps on ``clk_core`` and
@@ -96,8 +97,15 @@ later. The constraints bound each pin to its synchronizers by 1,000 ps
 
 At power-up both resets must be asserted together for at least 8 ``clk_fab``
 cycles, with both clocks running, ``test_mode`` low and the AHB-Lite bus in
-its own reset, so that ``ahb_hready`` is high with no transfer. The interface
-specification sets no order for their release. A reset of one domain alone is allowed at any time,
+its own reset with no transfer. The bus reset must drive ``ahb_hready`` high
+itself, not from ``ahb_hreadyout``, because the slave's pending-transfer
+flag has no reset and can start set, which holds ``ahb_hreadyout`` low. A
+point-to-point connection of ``ahb_hreadyout`` to ``ahb_hready`` therefore
+needs a gate that forces ``ahb_hready`` high while the bus reset lasts. The
+AHB-Lite bus is reset only while ``rst_fab_n`` is asserted. After shift
+mode both resets are asserted before ``test_mode`` falls, and the bus is
+reset with them. The interface specification sets no order for their
+release. A reset of one domain alone is allowed at any time,
 also for at least 8 ``clk_fab`` cycles. The table below summarizes what each
 reset alone does. The interface specification, section 7, gives the full
 rules, and they take precedence.
@@ -314,8 +322,8 @@ Clock         Frequency  Requirement at the pins
 ``scan_clk``  100 MHz    from a tester pin, asynchronous to both, used in test mode only
 ============  =========  ===========================================================
 
-The tree arrivals at the crossing registers were 8.7 ps apart at SS, 6.3 ps
-at TT and 4.5 ps at FF. Skew between the two pins adds to this difference,
+The widest difference of tree arrivals between two registers that exchange
+data was 20.4 ps at SS, 18.3 ps at TT and 18.2 ps at FF (run ``cross1``). Skew between the two pins adds to this difference,
 which must stay within 80 ps as in section 3. Insertion delay at SS was
 263.9 ps on ``clk_core`` and 246.2 ps on ``clk_fab``.
 
@@ -377,6 +385,7 @@ The figures of the grade that differ from those of revision 1.1 are listed
 below. Power and IR drop rest on the typical-only SRAM view of section 8,
 with the SRAM powers for the IR analysis scaled to 4.4 mW for each
 256 x 128 SRAM and 2.2 mW for the 256 x 64 SRAM, and are estimates (E).
+The crossing pairs are those of run ``cross1``.
 
 ==================================  ================  ================
 Figure                              Revision 1.1      Grade
@@ -389,7 +398,7 @@ Hold slack, FF                      +9.6 ps           +9.1 ps
 ``clk_fab`` insertion, SS           247.0 ps          246.2 ps
 ``clk_core`` skew, SS               50.2 ps           49.5 ps
 ``clk_fab`` skew, SS                23.5 ps           12.1 ps
-Crossing arrivals apart, SS         1.6 ps            8.7 ps
+Crossing pairs apart, SS            29.9 ps           20.4 ps
 Hold buffers                        344.2 um2, 3.43%  368.6 um2, 3.62%
 SLVT cells                          4.2%              4.9%
 Synthesized cells                   51,353            51,438
@@ -482,8 +491,8 @@ spare flop must keep it in its chain or restitch the chain around it.
 -----------------------------
 
 The clocks, resets, port budgets and test of sections 3 to 6 hold as they
-stand. The tree arrivals at the crossing registers were 6.7 ps apart at SS,
-6.5 ps at TT and 6.2 ps at FF, and the insertion delay at SS was 252.3 ps
+stand. The widest difference of tree arrivals between two registers that exchange
+data was 20.5 ps at SS, 19.1 ps at TT and 18.5 ps at FF (run ``cross1``), and the insertion delay at SS was 252.3 ps
 on ``clk_core`` and 242.8 ps on ``clk_fab``. The chains of run ``dense5``,
 spare flops included, are listed below.
 
@@ -509,7 +518,7 @@ the spare list of section 12.2. The derivative's netlist is new from
 synthesis, so the chip must take its Liberty, netlist and parasitics
 together and never mix them with those of release 1.1. The figures that
 differ from those of revision 1.1 are listed below, with power and IR drop
-as estimates (E) as in section 8.
+as estimates (E) as in section 8 and the crossing pairs of run ``cross1``.
 
 ==================================  ================  ================
 Figure                              Revision 1.1      Dense derivative
@@ -522,7 +531,7 @@ Hold slack, FF                      +9.6 ps           +9.1 ps
 ``clk_fab`` insertion, SS           247.0 ps          242.8 ps
 ``clk_core`` skew, SS               50.2 ps           31.3 ps
 ``clk_fab`` skew, SS                23.5 ps           13.9 ps
-Crossing arrivals apart, SS         1.6 ps            6.7 ps
+Crossing pairs apart, SS            29.9 ps           20.5 ps
 Hold buffers                        344.2 um2, 3.43%  379.3 um2, 3.72%
 SLVT cells                          4.2%              4.8%
 Placed cells                        64,487            65,980
@@ -630,7 +639,8 @@ for a flop, its tree, clock net and the tree's root.
 views of section 9 into ``build/frm_dense_eco1/views`` from the changed
 layout, each Liberty view in a session of its own with the corner check of
 section 9. The figures below come from the level's sign-off run
-``eco12c``, which the release run ``rel14`` of release 1.4 gave again.
+``eco12c``, which the release run ``rel14`` of release 1.4 gave again, but
+for the crossing pairs, which are those of run ``cross1``.
 
 ==================================  ================  ================
 Figure                              Dense derivative  Revision 1.2
@@ -642,7 +652,7 @@ Hold slack, FF                      +9.1 ps           +9.1 ps
 ``clk_fab`` insertion, SS           242.8 ps          242.8 ps
 ``clk_core`` skew, SS               31.3 ps           31.2 ps
 ``clk_fab`` skew, SS                13.9 ps           13.9 ps
-Crossing arrivals apart, SS         6.7 ps            6.7 ps
+Crossing pairs apart, SS            20.5 ps           20.5 ps
 Placed cells                        65,980            65,980
 Spare cells used                    0                 34 of 792
 Nets routed again                   none              72
@@ -668,8 +678,9 @@ takes them together, never mixed with those of releases 1.3 or 1.4. The
 ports see the behaviour of revision 1.2 with the two changes of the
 interface specification, section 14. One of them is a new condition of
 section 4: at power-up and after shift mode the AHB-Lite bus must be in its
-own reset, with ``ahb_hready`` high and no transfer, while both resets are
-asserted, because the slave's pending-transfer flag has no reset. The
+own reset, with ``ahb_hready`` driven high by that reset and no transfer,
+while both resets are asserted, because the slave's pending-transfer flag
+has no reset. The
 clocks, resets, port budgets and test of section 12 hold as they stand.
 
 14.2 Spare cells and chains
@@ -688,7 +699,8 @@ frm_dense_rev13-views``) gives each cluster's flops anew. The chains hold
 ``make frm_dense_rev13-views``, which ``make views`` runs last, writes the
 views of section 9 into ``build/frm_dense_rev13/views``, each Liberty view
 in a session of its own with the corner check of section 9. The following
-table gives the figures of run ``rev13a``.
+table gives the figures of run ``rev13a``, with the derivative's crossing
+pairs from run ``cross1``.
 
 ==================================  ================  ================
 Figure                              Dense derivative  Revision 1.3
@@ -700,6 +712,7 @@ Hold slack, FF                      +9.1 ps           +8.9 ps
 ``clk_fab`` insertion, SS           242.8 ps          239.1 ps
 ``clk_core`` skew, SS               31.3 ps           37.3 ps
 ``clk_fab`` skew, SS                13.9 ps           13.2 ps
+Crossing pairs apart, SS            20.5 ps           28.2 ps
 Placed cells                        65,980            66,209
 Hold buffers                        379.3 um2, 3.72%  362.0 um2, 3.54%
 Power (E)                           96.3 mW           96.9 mW

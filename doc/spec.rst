@@ -502,8 +502,10 @@ at most 28 ps before the registers' mean arrival at the slow corner, so that
 the SRAMs do not set the skew of ``clk_core``. The falling-edge phase sampler
 is delayed in small steps to 20 ps after the mean, because its scan input has
 half a cycle from its port in functional mode. Insertion is at most 350 ps on
-each clock and skew at most 80 ps within each domain, and the two trees meet
-within 80 ps at the crossing registers, with 20 ps as the aim. Clock gates
+each clock and skew at most 80 ps within each domain, and every pair of
+registers of the two clocks that exchange data lies within 80 ps. The two
+trees' mean arrivals at the crossing registers are balanced with 20 ps as
+the aim. Clock gates
 (``frm_clock_gate``, the kit's ICG with its test enable) sit on each
 statistics channel, the decode pipeline, each packer slice and each gearbox
 slice.
@@ -1304,7 +1306,7 @@ flush of every chain with 0011 and a single     ``frm_1100-scan-flush``,        
 one, measured length against the flop count     ``frm_1100-scan-flush-bad``         less on chain 9
 clock insertion, skew and crossing arrivals     ``frm_1100-clock-measure``          ``clk_core`` 263.9 ps and 49.5 ps,
                                                                                     ``clk_fab`` 246.2 ps and 12.1 ps,
-                                                                                    crossing 8.7 ps apart (SS)
+                                                                                    crossing pairs within 20.4 ps (SS)
 hold buffers by class at SS, TT and FF, with    ``frm_1100-hold-report``,           368.61 um2, 3.62%, crossing 0 um2,
 the exception's register count                  ``frm_1100-hold-count-bad``         1,295 registers at each corner
 cells, SLVT, outline, utilization, chains       ``frm_1100-cell-targets``           SLVT 4.9%, start 50.3%, longest chain 887
@@ -1571,7 +1573,7 @@ Setup slack, func, SS                   +14.0 ps
 Hold slack, FF                          +9.1 ps
 ``clk_core`` insertion and skew, SS     252.3 ps, 31.3 ps
 ``clk_fab`` insertion and skew, SS      242.8 ps, 13.9 ps
-Crossing arrivals apart, SS             6.7 ps
+Crossing pairs apart, SS                20.5 ps
 Hold buffers                            379.27 um2, 3.72%
 SLVT cells                              4.8%
 Longest chain                           893 flops
@@ -1604,7 +1606,7 @@ flush of every chain, spares included,          ``frm_dense-scan-flush``,       
 measured length against the flop count          ``frm_dense-scan-flush-bad``            893
 clock insertion, skew and crossing arrivals     ``frm_dense-clock-measure``             ``clk_core`` 252.3 ps and 31.3 ps,
                                                                                         ``clk_fab`` 242.8 ps and 13.9 ps,
-                                                                                        crossing 6.7 ps apart (SS)
+                                                                                        crossing pairs within 20.5 ps (SS)
 hold buffers by class at SS, TT and FF, with    ``frm_dense-hold-report``,              379.27 um2, 3.72%, crossing 0.06 um2,
 the multicycle hold's register count            ``frm_dense-hold-count-written-bad``    1,295 registers at each corner
 cells, SLVT, outline, utilization, chains       ``frm_dense-cell-targets``              SLVT 4.8%, start 60.1%, longest chain 893
@@ -1882,7 +1884,8 @@ Global routing ended with 14 tracks over the derated capacity on 14 gcell
 edges of M2 and M4 in the corridor above the descriptor SRAM, each with
 free tracks left, and detailed routing ended with 0 violations. The
 following table gives the sign-off figures of run ``rev13a`` beside those
-of the derivative in run ``dense5``.
+of the derivative in run ``dense5``, with the derivative's crossing pairs
+from run ``cross1``.
 
 ======================================  ===============  ===============
 Figure                                  Derivative       Revision 1.3
@@ -1891,6 +1894,7 @@ Setup slack, func, SS                   +14.0 ps         +8.6 ps
 Hold slack, FF                          +9.1 ps          +8.9 ps
 ``clk_core`` insertion and skew, SS     252.3, 31.3 ps   257.7, 37.3 ps
 ``clk_fab`` insertion and skew, SS      242.8, 13.9 ps   239.1, 13.2 ps
+Crossing pairs apart, SS                20.5 ps          28.2 ps
 Hold buffers                            379.27 um2       361.99 um2
                                         3.72%            3.54%
 SLVT cells                              4.8%             5.5%
