@@ -1,5 +1,5 @@
 diff --git a/model/frm_model.py b/model/frm_model.py
-index bff9df9..1b342dc 100644
+index bff9df9..eeb64c6 100644
 --- a/model/frm_model.py
 +++ b/model/frm_model.py
 @@ -494,8 +494,11 @@ class AccessFlag:
@@ -15,16 +15,19 @@ index bff9df9..1b342dc 100644
          if fab:
              # The edge at which the reset acts may still take an address phase
              acting = any(edge == low + PORT_SEEN_FIRST for low, _ in self.fab_resets)
-@@ -504,9 +507,11 @@ class AccessFlag:
+@@ -503,10 +506,12 @@ class AccessFlag:
+         error = illegal_access(address, write, self.stat_channels) or (core and counter_word(address, self.stat_channels))
          waits = not error and self.counter_read(address, write)
  
-         # The second cycle of an ERROR or of a counter read falls after the
+-        # The second cycle of an ERROR or of a counter read falls after the
 -        # edge at which a fab reset acts, so the transfer is held by it
-+        # edge at which a fab reset acts, so the transfer is held by it and
-+        # ends with ERROR after the release, also where a core reset
-+        # overlaps the fab reset
-         if (error or waits) and self.seen(self.fab_resets, edge + 1):
+-        if (error or waits) and self.seen(self.fab_resets, edge + 1):
 -            return self.held(edge)
++        # The data phase is in progress when a fab reset takes effect, so the
++        # transfer is held by it and ends with ERROR after the release,
++        # whether or not a core reset is seen. An ERROR taken one edge
++        # earlier has driven its first cycle and ends in the next.
++        if self.seen(self.fab_resets, edge + 1):
 +            return "error"
          if waits:
              later = range(edge + 2, edge + COUNTER_CYCLES + 1)
@@ -82,7 +85,7 @@ index bff9df9..1b342dc 100644
              free_from = None
          if response != "x" and found != response:
              faults.append(f"line {number}: {'write' if write else 'read'} of 0x{address:03x} at edge {edge}: "
-@@ -1141,13 +1145,23 @@ ACCESS_CASES = [
+@@ -1141,13 +1145,32 @@ ACCESS_CASES = [
      ("address phase at the edge at which a fab reset acts",
       "fab_reset 20 40; write 22 0x004 0 x; read 44 0x00c okay x"),
  
@@ -108,6 +111,15 @@ index bff9df9..1b342dc 100644
 +
 +    ("counter read held by a fab reset that a core reset overlaps, the core reset released first",
 +     "fab_reset 20 40; core_reset 26 34; read 21 0x018 error; read 43 0x00c okay 0"),
++
++    ("zero-wait transfers in their data phase as a fab reset takes effect are held",
++     "fab_reset 20 40; read 21 0x000 error; read 43 0x00c okay 0; "
++     "core_reset 50 90; fab_reset 60 80; write 61 0x008 7 error; read 83 0x00c okay 0; "
++     "core_reset 100 130; fab_reset 100 120; read 101 0x00c error; read 123 0x00c okay 0"),
++
++    ("ERROR whose first cycle falls before a fab reset ends in the next cycle",
++     "fab_reset 20 40; read 20 0x024 error; read 22 0x00c x; "
++     "core_reset 50 90; fab_reset 60 80; read 60 0x010 error; read 62 0x00c error; read 83 0x00c okay 0"),
  ]
  
  

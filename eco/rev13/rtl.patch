@@ -1,5 +1,5 @@
 diff --git a/rtl/frm_ahb.sv b/rtl/frm_ahb.sv
-index 3f5f8e6..206e901 100644
+index 3f5f8e6..a09e4c2 100644
 --- a/rtl/frm_ahb.sv
 +++ b/rtl/frm_ahb.sv
 @@ -8,6 +8,7 @@ module frm_ahb #(
@@ -55,25 +55,38 @@ index 3f5f8e6..206e901 100644
 -            // The outputs are masked while the reset lasts. These values
 -            // give the first cycle after the release.
 +        if (fab_reset) begin
-+            // ahb_hresp is masked while the reset lasts, and ahb_hreadyout
-+            // too unless a core reset overlaps it. These values give the
-+            // first cycle after the release.
++            // While the reset lasts the outputs show a waiting transfer as
++            // wait states with hresp low. These values give the first cycle
++            // after the release.
              ready_register      <= ~transfer_pending_next;
              error_register      <= transfer_pending_next;
              read_data           <= '0;
-@@ -241,8 +229,8 @@ module frm_ahb #(
+@@ -241,17 +229,23 @@ module frm_ahb #(
      // Outputs
      // -----------------------------------------------------------------------
  
 -    // A fab reset alone holds the bus in wait states. Both resets together
 -    // leave it ready, as at power-up.
-+    // A fab reset alone holds the bus in wait states. With both resets the
-+    // bus is ready unless a transfer waits for the end of the fab reset.
-     logic fab_reset_alone;
- 
-     assign fab_reset_alone = fab_reset & ~core_reset_fab;
-@@ -251,7 +239,7 @@ module frm_ahb #(
-     assign ahb_hrdata      = read_data;
+-    logic fab_reset_alone;
+-
+-    assign fab_reset_alone = fab_reset & ~core_reset_fab;
+-    assign ahb_hreadyout   = ready_register & ~fab_reset_alone;
+-    assign ahb_hresp       = error_register & ~fab_reset;
+-    assign ahb_hrdata      = read_data;
++    // A fab reset holds a data phase of this slave in wait states, with
++    // hresp low, until the ERROR after the release. A fab reset alone also
++    // holds the bus when no transfer waits, while both resets leave it
++    // ready. An ERROR whose first cycle was driven ends in the next cycle
++    // even if the fab reset takes effect between the two, because AHB-Lite
++    // gives a started ERROR no other end.
++    logic error_second;
++    logic fab_hold;
++
++    assign error_second  = state == STATE_ERROR_SECOND;
++    assign fab_hold      = fab_reset & (~core_reset_fab | transfer_pending) & ~error_second;
++    assign ahb_hreadyout = ready_register & ~fab_hold;
++    assign ahb_hresp     = error_register & ~(fab_reset & ~error_second);
++    assign ahb_hrdata    = read_data;
  
      pending_matches_wait :
 -        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0)
