@@ -301,8 +301,8 @@ sets above ``STAT_CHANNELS`` among them, return 0 and
 writes to any address but ``CONTROL`` are ignored, both with an OKAY response.
 A read of a counter takes wait states and ends within 8 ``clk_fab`` cycles of
 its address phase. Other registers respond without wait states. An ERROR
-response takes two cycles, as AHB-Lite requires, and ``ahb_hrdata`` is 0 in
-both. While no data phase of the slave is in progress, ``ahb_hreadyout`` is
+response takes two cycles, as AHB-Lite requires, also where a fab reset
+takes effect between them (section 7.2), and ``ahb_hrdata`` is 0 in both. While no data phase of the slave is in progress, ``ahb_hreadyout`` is
 high and ``ahb_hresp`` low, except while a fab reset lasts.
 
 6.2 Register map
@@ -394,23 +394,50 @@ reset alone has these effects:
 - every packet with a segment read from the buffer and not yet taken at the
   output is lost, and so is the rest of a packet that the output had begun;
   delivery resumes with the first packet of which no segment had been read;
-- ``ahb_hreadyout`` is low while it lasts, so a data phase in progress waits,
-  and a transfer whose address phase was taken in that time is not lost; each
-  such transfer ends with the two-cycle ERROR response, with ``ahb_hrdata``
-  0, in the first two ``clk_fab`` cycles after the reset ends, and a write
-  among them changes nothing;
+- ``ahb_hreadyout`` and ``ahb_hresp`` are low while it lasts, so a transfer
+  whose data phase is in progress when the reset takes effect waits, and so
+  does one whose address phase is taken in that time; each such transfer
+  ends with the two-cycle ERROR response, with ``ahb_hrdata`` 0, in the first
+  two ``clk_fab`` cycles after the reset ends, and a write among them
+  changes nothing;
 - the core keeps receiving; packets that arrive while the output cannot drain
   fill the buffer and may overflow.
 
 A word may be offered and, unless a transfer waits, a transfer accepted in
 the first ``clk_fab`` cycle after the reset ends.
 
+An ERROR response whose first cycle was driven completes in the next cycle,
+with ``ahb_hreadyout`` and ``ahb_hresp`` high, even if the fab reset takes
+effect between the two. In a fab reset alone that is the only cycle with
+either output high, and an address phase taken at its end waits for the
+release. For a pin first sampled low at rising ``clk_fab`` edge
+``L``, the reset takes effect at edge ``L + 1``, so the outputs see it in
+the cycle that begins there. The outcome of a transfer whose address phase
+is sampled at edge ``A`` is given in the following table.
+
+=============================================  ===================================
+Transfer                                       Outcome
+=============================================  ===================================
+``A = L`` or earlier, ERROR without wait       two-cycle ERROR ending at ``A + 2``
+states
+``A = L`` or earlier, OKAY without wait        OKAY at ``A + 1``
+states
+counter read whose response ends at ``L + 1``  OKAY with its value
+or earlier
+``A = L + 1``, or a counter read still         waits, then ERROR after the release
+waiting at ``L + 1``
+address phase taken during the reset           waits, then ERROR after the release
+=============================================  ===================================
+
 7.3 Both resets
 ---------------
 
 At power-up, and after shift mode, both resets must be asserted together for
 at least 8 ``clk_fab`` cycles, while both clocks run and the AHB-Lite bus is
-held in its own reset, with ``ahb_hready`` high and no transfer. Every output
+held in its own reset, with no transfer and with ``ahb_hready`` driven high
+by that reset and not from ``ahb_hreadyout``. After shift mode both resets
+are asserted before ``test_mode`` falls. The bus is reset only while
+``rst_fab_n`` is asserted. Every output
 is then defined: ``fab_valid`` low, ``ahb_hreadyout`` high, ``ahb_hresp`` low
 and ``scan_out`` low. A single reset must also last at least 8 ``clk_fab``
 cycles.
@@ -418,9 +445,12 @@ cycles.
 While the register port sees both resets, the slave holds transfers as in a
 fab reset alone (section 7.2). With no transfer waiting, ``ahb_hreadyout`` is
 high and ``ahb_hresp`` low, so the slave takes the next address phase. A
-transfer taken then, and one that a fab reset holds when a core reset
-overlaps it, waits with ``ahb_hreadyout`` and ``ahb_hresp`` low until the fab
-reset ends, whichever reset is released first. It then ends with the
+transfer taken then, one whose data phase is in progress when the fab reset
+takes effect, and one that a fab reset holds when a core reset overlaps it,
+waits with ``ahb_hreadyout`` and ``ahb_hresp`` low until the fab reset ends,
+whichever reset is released first. The outcome at the edge at which the fab
+reset takes effect is that of section 7.2, whether the core reset is seen
+before it or takes effect at the same edge. A held transfer ends with the
 two-cycle ERROR response, with ``ahb_hrdata`` 0, in the first two ``clk_fab``
 cycles after the fab reset ends, so at the third rising ``clk_fab`` edge
 after the first one that samples ``rst_fab_n`` high. A write changes nothing.
