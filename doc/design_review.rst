@@ -695,3 +695,90 @@ layout 6 clusters lie within 30 um of the slave's registers and 3 more
 within 38 um, and the patch took 5 NAND2 and NOR2 gates from those three,
 since the nearer six hold 6 of each against 9 NAND2 and 8 NOR2 needed
 (run ``eco12a``). Timing was met with them.
+
+9. Review of revision 1.3
+=========================
+
+One reader, with the requirements and the plan (specification, section 18,
+and the interface specification's rules for resets), worked cases through
+revision 1.3 at the edges of the resets and of the buffer. The table gives
+the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With a core reset seen, an illegal access or an access to ``0x010``
+       sampled at edge A drives its first ERROR cycle, and the fab reset
+       takes effect at A+1. The ordinary branch still moves to the second
+       ERROR state at that edge, and ``ahb_hresp`` is masked by the fab
+       reset, so the access ends with OKAY at A+2. With the fab reset alone
+       the ERROR is retracted into wait states and given again after the
+       release.
+     - high
+     - The second cycle of a started ERROR is not masked by the fab reset,
+       so it completes at A+2 (interface specification, section 7.2).
+     - Test ``access_reset_edge`` (run ``fab_reset``), and the testbench's
+       check that a first ERROR cycle is followed by the second, which the
+       fab reset does not disable
+   * - R2
+     - A zero-wait transfer (ID or STATUS read, ``CONTROL`` write) sampled
+       at edge E, where both resets take effect, ends with OKAY at E+1,
+       because ``ahb_hreadyout`` was masked by a fab reset alone; with the
+       fab reset alone it waits and ends with ERROR.
+     - low
+     - While the fab reset lasts, ``ahb_hreadyout`` is low whenever a
+       transfer is pending, with or without a core reset (sections 7.2 and
+       7.3).
+     - Test ``access_reset_edge``, both resets taking effect together and
+       with a core reset already seen
+   * - R3
+     - The pending-transfer flag has no reset. On a bus that takes
+       ``ahb_hready`` from ``ahb_hreadyout``, a flag that starts set holds
+       ``ahb_hreadyout`` low through the power-up reset, and after the
+       release a master that made no transfer gets an ERROR.
+     - high
+     - The ports are those of release 1.4, so the condition goes to the
+       chip: the bus reset drives ``ahb_hready`` high itself, not from
+       ``ahb_hreadyout`` (interface specification, section 7.3; integration
+       notes, sections 4 and 14.1).
+     - The testbench's bus model, which holds ``ahb_hready`` high through
+       the power-up reset and the reset after shift mode, with the access
+       checker judging every response after them (runs ``xcheck`` and
+       ``shift_after_traffic``). A run that starts from a set flag on a
+       point-to-point bus is not made, since the condition rules it out.
+   * - R4
+     - Leaving shift mode with the resets asserted after ``test_mode``
+       falls leaves about two cycles in which the RTL's checks run on scan
+       data before the synchronized resets rise.
+     - low
+     - After shift mode both resets are asserted before ``test_mode`` falls
+       (section 7.3).
+     - Test ``shift_after_traffic``, which asserts both resets before
+       ``test_mode`` falls
+   * - R5
+     - A reset of the AHB-Lite bus alone during a counter read drives
+       ``ahb_hready`` high, clears the pending flag while the slave waits
+       for the core, and the next transfer receives the old read's data.
+     - low
+     - The bus is reset only while ``rst_fab_n`` is asserted (section 7.3;
+       integration notes, section 4). The behaviour dates from revision 1.0.
+     - None: the condition rules the case out, and no test makes it
+
+The reader also worked through and found sound: the fit of a packet that
+starts in the group of an overflow at its end, which always fits when the
+overflowed packet is not a runt; runts in the same group, counted in
+``RUNT_DROPS`` with the next packet placed from the overflowed packet's
+start; ``OVERFLOW_DROPS``, ``ERRS`` and ``OVERFLOW`` counting only the
+overflowed packet; a packet overflowing in mid-packet and one that starts
+against a full buffer, which keep their handling; a transfer taken in a
+steady reset, for either release order and for an address phase at the
+release edge; back-to-back transfers and address phases held in a fab
+reset on a bus with several slaves; and every assertion resting while
+``test_mode`` is high.
