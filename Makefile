@@ -48,13 +48,12 @@ signoff-early: place
 # ---------------------------------------------------------------------------
 
 # Three lanes run side by side: the function checks of revisions 1.0 and
-# 1.1, the layouts of release 1.0 and of the dense derivative through
-# placement, and the grade's, followed by the early sign-off of revision
-# 1.1 on its synthesized netlist and by revision 1.3 on the derivative's
-# floorplan: its model, function checks with coverage and mutants, reset
-# simulation, placement, equivalence and early sign-off. Each lane keeps to
-# its own sources and build folders, and the patched copies are made
-# before any starts.
+# 1.1; the layouts of release 1.0, the dense derivative and revision 1.3 on
+# its floorplan through placement, with the early sign-off of revision 1.1
+# on its synthesized netlist; and the grade's, followed by revision 1.3's
+# model, function checks with coverage and mutants, and reset simulation.
+# Each lane keeps to its own sources and build folders, and the patched
+# copies are made before any starts.
 CI_FUNCTION_STEPS = model-test \
                     signoff-function \
                     reset-xcheck \
@@ -78,7 +77,12 @@ CI_LAYOUT_STEPS   = cell-targets-bad \
                     $(DENSE_NAME)-placed-floorplan \
                     $(DENSE_NAME)-utilization-bad \
                     $(DENSE_NAME)-equiv \
-                    $(DENSE_NAME)-signoff-early
+                    $(DENSE_NAME)-signoff-early \
+                    $(ECO_NAME)-signoff-early \
+                    $(REVISION_NAME)-place \
+                    $(REVISION_NAME)-placed-floorplan \
+                    $(REVISION_NAME)-equiv \
+                    $(REVISION_NAME)-signoff-early
 
 CI_GRADE_STEPS    = $(GRADE_NAME)-function \
                     $(GRADE_NAME)-place \
@@ -89,14 +93,9 @@ CI_GRADE_STEPS    = $(GRADE_NAME)-function \
                     $(GRADE_NAME)-phase-runs-bad \
                     $(GRADE_NAME)-phase-copies \
                     $(GRADE_NAME)-phase-copies-bad \
-                    $(ECO_NAME)-signoff-early \
                     $(REVISION_NAME)-model-test \
                     $(REVISION_NAME)-function \
-                    $(REVISION_NAME)-reset-xcheck \
-                    $(REVISION_NAME)-place \
-                    $(REVISION_NAME)-placed-floorplan \
-                    $(REVISION_NAME)-equiv \
-                    $(REVISION_NAME)-signoff-early
+                    $(REVISION_NAME)-reset-xcheck
 
 .PHONY: test test-function test-layout test-grade
 test: $(ECO_SRC)/design.json $(GRADE_SRC)/design.json $(DENSE_SRC)/design.json $(REVISION_SRC)/design.json

@@ -10,7 +10,7 @@ DENSE_CONFIG     = $(FRM_ROOT)/flow/config_dense.mk
 DENSE_SDC        = constraints/frm_func.sdc
 DENSE_SHIFT_SDC  = constraints/frm_shift.sdc
 DENSE_CORES     ?= 8
-DENSE_FUNCTION_CORES ?= 4
+DENSE_FUNCTION_CORES ?= 6
 
 # Revision 1.1 is the derivative's function, and its patches come first.
 # The derivative's own changes, where it has any, follow from dense/, and
