@@ -699,22 +699,22 @@ frm_dense_rev13-views``) gives each cluster's flops anew. The chains hold
 ``make frm_dense_rev13-views``, which ``make views`` runs last, writes the
 views of section 9 into ``build/frm_dense_rev13/views``, each Liberty view
 in a session of its own with the corner check of section 9. The following
-table gives the figures of run ``rev13a``, with the derivative's crossing
-pairs from run ``cross1``.
+table gives the figures of the released layout (run ``rel15``), with the
+derivative's crossing pairs from run ``cross1``.
 
 ==================================  ================  ================
 Figure                              Dense derivative  Revision 1.3
 ==================================  ================  ================
 ID                                  ``0x46524D02``    ``0x46524D03``
-Setup slack, func, SS               +14.0 ps          +8.6 ps
-Hold slack, FF                      +9.1 ps           +8.9 ps
-``clk_core`` insertion, SS          252.3 ps          257.7 ps
-``clk_fab`` insertion, SS           242.8 ps          239.1 ps
-``clk_core`` skew, SS               31.3 ps           37.3 ps
-``clk_fab`` skew, SS                13.9 ps           13.2 ps
-Crossing pairs apart, SS            20.5 ps           28.2 ps
-Placed cells                        65,980            66,209
-Hold buffers                        379.3 um2, 3.72%  362.0 um2, 3.54%
-Power (E)                           96.3 mW           96.9 mW
-Static IR drop (E)                  0.74%             0.69%
+Setup slack, func, SS               +14.0 ps          +19.0 ps
+Hold slack, FF                      +9.1 ps           +8.8 ps
+``clk_core`` insertion, SS          252.3 ps          275.0 ps
+``clk_fab`` insertion, SS           242.8 ps          226.5 ps
+``clk_core`` skew, SS               31.3 ps           67.8 ps
+``clk_fab`` skew, SS                13.9 ps           18.2 ps
+Crossing pairs apart, SS            20.5 ps           52.1 ps
+Placed cells                        65,980            65,342
+Hold buffers                        379.3 um2, 3.72%  397.7 um2, 3.90%
+Power (E)                           96.3 mW           96.7 mW
+Static IR drop (E)                  0.74%             0.70%
 ==================================  ================  ================

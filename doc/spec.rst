@@ -1860,7 +1860,9 @@ packer              an overflow at a packet's end takes a runt end's fit
                     group is fitted from the start position and placed there
 slave               no reset clears the pending-transfer flag, and both
                     resets take the fab reset's branch, so a held transfer
-                    ends with ERROR after the fab reset
+                    ends with ERROR after the fab reset; while the fab
+                    reset lasts, a pending transfer waits with or without a
+                    core reset, and a started ERROR completes
 assertions          every concurrent assertion is disabled while
                     ``test_mode`` is high, and the packer, its slices, the
                     reader, the phase detector and the slave take
@@ -1873,41 +1875,43 @@ the write offset keeps its logic depth. The slave's flag has no reset, so
 at power-up the AHB-Lite bus in its own reset, with ``ahb_hready`` high and
 no transfer, clears it (interface specification, section 7.3). The
 synthesized netlist of the assertion change alone is that of the RTL
-before it, byte for byte. The copy synthesizes to 51,234 cells and 13,944
+before it, byte for byte. The copy synthesizes to 51,253 cells and 13,944
 flops.
 
 18.2 Layout and timing
 ----------------------
 
-The flow ran on eight threads to GDS in about 12 minutes (run ``rev13a``).
-Global routing ended with 14 tracks over the derated capacity on 14 gcell
-edges of M2 and M4 in the corridor above the descriptor SRAM, each with
-free tracks left, and detailed routing ended with 0 violations. The
-following table gives the sign-off figures of run ``rev13a`` beside those
-of the derivative in run ``dense5``, with the derivative's crossing pairs
-from run ``cross1``.
+The flow runs on eight threads to GDS in about 12 minutes. Global routing
+of the first layout (run ``rev13a``) ended with 14 tracks over the derated
+capacity on 14 gcell edges of M2 and M4 in the corridor above the
+descriptor SRAM, and that of the released layout with 3, each with free
+tracks left. Detailed routing ended with 0 violations on both. The
+following table gives the figures of the released layout (run ``rel15``)
+beside those of the derivative in run ``dense5``, with the derivative's
+crossing pairs from run ``cross1``.
 
 ======================================  ===============  ===============
 Figure                                  Derivative       Revision 1.3
 ======================================  ===============  ===============
-Setup slack, func, SS                   +14.0 ps         +8.6 ps
-Hold slack, FF                          +9.1 ps          +8.9 ps
-``clk_core`` insertion and skew, SS     252.3, 31.3 ps   257.7, 37.3 ps
-``clk_fab`` insertion and skew, SS      242.8, 13.9 ps   239.1, 13.2 ps
-Crossing pairs apart, SS                20.5 ps          28.2 ps
-Hold buffers                            379.27 um2       361.99 um2
-                                        3.72%            3.54%
-SLVT cells                              4.8%             5.5%
-Routed cells                            65,980           66,209
+Setup slack, func, SS                   +14.0 ps         +19.0 ps
+Hold slack, FF                          +9.1 ps          +8.8 ps
+``clk_core`` insertion and skew, SS     252.3, 31.3 ps   275.0, 67.8 ps
+``clk_fab`` insertion and skew, SS      242.8, 13.9 ps   226.5, 18.2 ps
+Crossing pairs apart, SS                20.5 ps          52.1 ps
+Hold buffers                            379.27 um2       397.65 um2
+                                        3.72%            3.90%
+SLVT cells                              4.8%             4.3%
+Routed cells                            65,980           65,342
 Longest chain                           893 flops        892 flops
-Power (E)                               96.3 mW          96.9 mW
-Static IR drop (E)                      0.74%            0.69%
+Power (E)                               96.3 mW          96.7 mW
+Static IR drop (E)                      0.74%            0.70%
 ======================================  ===============  ===============
 
 The worst setup path at SS is the half-cycle scan path into the phase
-sampler, as on the derivative. The worst register-to-register path at SS
-has +27.5 ps, in the CRC, and the packer's write offset is not among the
-worst paths.
+sampler, as on the derivative, and the packer's write offset is not among
+the worst paths. The tree of ``clk_core`` has more skew than the
+derivative's (67.8 against 31.3 ps at SS), within the 80 ps limit, and the
+widest pair of crossing registers is 52.1 ps apart.
 
 18.3 Checks and status
 ----------------------

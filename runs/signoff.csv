@@ -67,6 +67,23 @@ frm_dense_eco1,setup_slack_ns,0.013836
 frm_dense_eco1,synth_cells,51162
 frm_dense_eco1,timed_endpoints,60924
 frm_dense_eco1,wire_length_um,668866
+frm_dense_rev13,bench_eop_commit_cycles_max,7
+frm_dense_rev13,bench_fab_segments_per_cycle,16
+frm_dense_rev13,bench_rx_blocks_per_cycle,8
+frm_dense_rev13,cell_area_um2,10194.6
+frm_dense_rev13,core_area_um2,33257.2
+frm_dense_rev13,die_area_um2,35436.5
+frm_dense_rev13,excepted_endpoints,5099
+frm_dense_rev13,exceptions,14
+frm_dense_rev13,hold_slack_ns,0.008795
+frm_dense_rev13,max_delays_ns,3
+frm_dense_rev13,multicycles,1
+frm_dense_rev13,period_ns,1
+frm_dense_rev13,power_mw,96.7163
+frm_dense_rev13,setup_slack_ns,0.019049
+frm_dense_rev13,synth_cells,51253
+frm_dense_rev13,timed_endpoints,60926
+frm_dense_rev13,wire_length_um,687711
 frm_eco1,bench_eop_commit_cycles_max,7
 frm_eco1,bench_fab_segments_per_cycle,16
 frm_eco1,bench_rx_blocks_per_cycle,8
