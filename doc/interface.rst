@@ -865,11 +865,11 @@ the ``clk_fab`` chains, and the flag holds no meaning until a fab reset.
 14. Revision 1.3
 ================
 
-Revision 1.3 corrects two cases in which revisions 1.0 to 1.2 fail the
+Revision 1.3 corrects three cases in which revisions 1.0 to 1.2 fail the
 rules of this document. Sections 1 to 13 give revision 1.3. Ports, pins,
 registers, ``ID`` (``0x46524D03``) and every other rule and time stay those
 of revision 1.2, so firmware sees no other difference. The following table
-gives the two cases.
+gives the three cases.
 
 =======================================  ====================================  ==========================================
 Case                                     Revisions 1.0 to 1.2                  Revision 1.3
@@ -880,8 +880,11 @@ the buffer full at its end               fits once that packet is removed      4
 a transfer taken while both resets are   ends with OKAY and no data, without   waits until the fab reset ends, then
 seen, or caught by a fab reset that a    a wait state once both resets reach   ends with the two-cycle ERROR response
 core reset then overlaps                 the register port                     (section 7.3)
+a transfer in its data phase as the      ends with OKAY where a core reset is  waits and ends with ERROR after the
+fab reset takes effect, or an ERROR      seen; without one a started ERROR is  release; a started ERROR completes
+whose first cycle was driven             withdrawn into wait states            (section 7.2)
 =======================================  ====================================  ==========================================
 
-Because a transfer can now wait through both resets, the AHB-Lite bus must
-be in its own reset at power-up, with ``ahb_hready`` high and no transfer
-(section 7.3).
+Because a transfer can wait through both resets, the AHB-Lite bus must be
+in its own reset at power-up, driving ``ahb_hready`` high itself, with no
+transfer (section 7.3).

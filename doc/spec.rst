@@ -1836,7 +1836,8 @@ mutant item of the sign-off command stays open (``signoff/pending``).
 Revision 1.3 corrects two faults of revision 1.2 that the requirements do
 not allow: a packet that starts in the input cycle in which another
 packet overflows at its end was lost although it fitted, and an AHB-Lite
-transfer taken while both resets hold ended with OKAY. It also makes the
+transfer taken while both resets hold, or in its data phase as the fab
+reset takes effect, could end with OKAY. It also makes the
 RTL's assertions rest in scan shift mode. The interface specification,
 sections 4, 7.3 and 14, gives the behaviour. The RTL and test changes are
 patches in ``eco/rev13/``, which make applies after those of revisions 1.1
