@@ -121,4 +121,9 @@ revision 1.3's function checks with coverage and mutants, against 1,108 s
 for the function lane and 839 s for the layout lane. Commit ``690bbfd``
 then moved revision 1.3's placement steps and revision 1.1's early
 sign-off to the layout lane and gave the function checks six threads.
-CI_ALONE
+On commit ``e2777d1`` ``.ci/run`` passed from a clean clone with an empty
+environment and home in 1,442 s, alone on the machine: the function lane
+808 s, the layout lane 813 s and the grade lane about 1,440 s, of which
+revision 1.3's function checks took 1,010 s on six threads. CI stays above
+its 20-minute aim by about 4 minutes, set by the mutant draw of the newest
+RTL.
