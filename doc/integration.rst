@@ -675,8 +675,8 @@ the sign-off command's frozen check holds to the derivative's routed
 layout. Every cell, the spare cells included, has a placement of its own,
 so the netlist, parasitics, GDS and timing views are new, and the chip
 takes them together, never mixed with those of releases 1.3 or 1.4. The
-ports see the behaviour of revision 1.2 with the two changes of the
-interface specification, section 14. One of them is a new condition of
+ports see the behaviour of revision 1.2 with the changes of the interface
+specification, section 14. One of them is a new condition of
 section 4: at power-up and after shift mode the AHB-Lite bus must be in its
 own reset, with ``ahb_hready`` driven high by that reset and no transfer,
 while both resets are asserted, because the slave's pending-transfer flag
