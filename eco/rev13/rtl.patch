@@ -1,12 +1,12 @@
 diff --git a/rtl/frm_ahb.sv b/rtl/frm_ahb.sv
-index 3f5f8e6..a09e4c2 100644
+index 3f5f8e6..b13b79a 100644
 --- a/rtl/frm_ahb.sv
 +++ b/rtl/frm_ahb.sv
 @@ -8,6 +8,7 @@ module frm_ahb #(
      input  logic        clk_fab,
      input  logic        fab_reset,
      input  logic        core_reset_fab,
-+    input  logic        test_mode,
++    input  logic        check_rest,
  
      input  logic        ahb_hsel,
      input  logic [11:0] ahb_haddr,
@@ -90,42 +90,50 @@ index 3f5f8e6..a09e4c2 100644
  
      pending_matches_wait :
 -        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0)
-+        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0 || test_mode !== 1'b0)
++        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0 || check_rest !== 1'b0)
                           (state != STATE_WAIT && state != STATE_WAIT_CORE) || transfer_pending);
  
  endmodule
 diff --git a/rtl/frm_gearbox.sv b/rtl/frm_gearbox.sv
-index 42d30ba..d82f837 100644
+index 42d30ba..e15c41a 100644
 --- a/rtl/frm_gearbox.sv
 +++ b/rtl/frm_gearbox.sv
-@@ -342,15 +342,15 @@ module frm_gearbox #(
+@@ -9,6 +9,7 @@ module frm_gearbox #(
+     input  logic          fab_reset,
+     input  logic          core_reset_fab,
+     input  logic          test_mode,
++    input  logic          check_rest,
+ 
+     input  logic          word_valid_core,
+     input  logic [1023:0] xfer_core_data,
+@@ -342,15 +343,15 @@ module frm_gearbox #(
      // -----------------------------------------------------------------------
  
      skid_never_overflows :
 -        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0)
-+        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0 || test_mode !== 1'b0)
++        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0 || check_rest !== 1'b0)
                           !skid_write || (skid_count < COUNT_BITS'(SKID_WORDS)));
  
      word_has_credit :
 -        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0)
-+        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0 || test_mode !== 1'b0)
++        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0 || check_rest !== 1'b0)
                           !arrive || (outstanding != '0));
  
      output_load_when_free :
 -        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0)
-+        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0 || test_mode !== 1'b0)
++        assert property (@(posedge clk_fab) disable iff (fab_reset !== 1'b0 || check_rest !== 1'b0)
                           !output_load || output_free);
  
  endmodule
 diff --git a/rtl/frm_packer.sv b/rtl/frm_packer.sv
-index d8d6695..0ac6025 100644
+index d8d6695..b315c0c 100644
 --- a/rtl/frm_packer.sv
 +++ b/rtl/frm_packer.sv
 @@ -7,6 +7,7 @@ module frm_packer #(
  ) (
      input  logic                         clk_core,
      input  logic                         core_reset,
-+    input  logic                         test_mode,
++    input  logic                         check_rest,
      input  logic                         core_phase,
  
      // Compacted stream
@@ -184,50 +192,49 @@ index d8d6695..0ac6025 100644
          ) u_slice (
              .clk_core               (clk_core),
              .core_reset             (core_reset),
-+            .test_mode              (test_mode),
++            .check_rest             (check_rest),
              .broadcast_data         (broadcast_data),
              .broadcast_rebase       (broadcast_rebase),
              .broadcast_place_base   (broadcast_place_base),
-@@ -550,22 +556,23 @@ module frm_packer #(
+@@ -550,22 +556,22 @@ module frm_packer #(
      // Checks
      // -----------------------------------------------------------------------
  
 -    // The checks rest while the core reset is high, or still unknown at
 -    // power-up in a four-state simulation.
-+    // The checks rest while test_mode or the core reset is high, or still
-+    // unknown in a four-state simulation. Test mode holds the reset inactive,
-+    // so test_mode itself stops the checks while scan_clk clocks both trees.
++    // The checks rest while check_rest or the core reset is high, or either
++    // is still unknown in a four-state simulation.
  
      // The interface allows 10 cycles from the EOP word in the input register
      // to the commit of its descriptor.
 -    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) !latency_valid || latency_cycles <= 5'(LATENCY_LIMIT));
-+    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) !latency_valid || latency_cycles <= 5'(LATENCY_LIMIT));
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0) !latency_valid || latency_cycles <= 5'(LATENCY_LIMIT));
  
      // Tail queue bounds
 -    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) tail_kept + TAIL_BITS'(broadcast_commit) <= TAIL_BITS'(TAIL));
-+    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) tail_kept + TAIL_BITS'(broadcast_commit) <= TAIL_BITS'(TAIL));
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0) tail_kept + TAIL_BITS'(broadcast_commit) <= TAIL_BITS'(TAIL));
  
 -    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) TAIL_BITS'(removed) <= tail_committed);
-+    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) TAIL_BITS'(removed) <= tail_committed);
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0) TAIL_BITS'(removed) <= tail_committed);
  
      // Tags of uncommitted packets stay apart from the open packet's tag
 -    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) uncommitted < TAIL_BITS'(TAGS));
-+    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) uncommitted < TAIL_BITS'(TAGS));
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0) uncommitted < TAIL_BITS'(TAGS));
  
      // Packets of 8 or more segments never fill the descriptor SRAM
 -    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) !write_pair || pairs_stored < (PAIR_BITS+1)'(1 << PAIR_BITS));
-+    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) !write_pair || pairs_stored < (PAIR_BITS+1)'(1 << PAIR_BITS));
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0) !write_pair || pairs_stored < (PAIR_BITS+1)'(1 << PAIR_BITS));
  
  endmodule
 diff --git a/rtl/frm_packer_slice.sv b/rtl/frm_packer_slice.sv
-index acb43e4..16848f8 100644
+index acb43e4..9a4395f 100644
 --- a/rtl/frm_packer_slice.sv
 +++ b/rtl/frm_packer_slice.sv
 @@ -9,6 +9,7 @@ module frm_packer_slice #(
  ) (
      input  logic                       clk_core,
      input  logic                       core_reset,
-+    input  logic                       test_mode,
++    input  logic                       check_rest,
  
      // Group broadcast
      input  logic [511:0]               broadcast_data,
@@ -238,20 +245,20 @@ index acb43e4..16848f8 100644
 -    // No row is left unwritten at a read. The check rests while the core
 -    // reset is high or still unknown.
 -    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) !(vacate && read_enable));
-+    // No row is left unwritten at a read. The check rests while test_mode
-+    // or the core reset is high or still unknown.
-+    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) !(vacate && read_enable));
++    // No row is left unwritten at a read. The check rests while check_rest
++    // or the core reset is high, or either is still unknown.
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0) !(vacate && read_enable));
  
  endmodule
 diff --git a/rtl/frm_phase.sv b/rtl/frm_phase.sv
-index c7ce3f8..8a834d3 100644
+index c7ce3f8..36274b5 100644
 --- a/rtl/frm_phase.sv
 +++ b/rtl/frm_phase.sv
 @@ -7,6 +7,7 @@ module frm_phase (
      input  logic clk_fab,
      input  logic core_reset,
      input  logic core_reset_fab,
-+    input  logic test_mode,
++    input  logic check_rest,
      output logic core_phase
  );
  
@@ -260,113 +267,161 @@ index c7ce3f8..8a834d3 100644
      // In the cycle marked by core_phase, clk_fab is high at the falling edge
      core_phase_matches_fab :
 -        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0)
-+        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0)
++        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0)
                           !core_phase || clk_fab);
  
  endmodule
 diff --git a/rtl/frm_reader.sv b/rtl/frm_reader.sv
-index 6f47839..8839848 100644
+index 6f47839..2da4399 100644
 --- a/rtl/frm_reader.sv
 +++ b/rtl/frm_reader.sv
 @@ -11,6 +11,7 @@ module frm_reader #(
      input  logic                         clk_fab,
      input  logic                         core_reset,
      input  logic                         fab_reset_core,
-+    input  logic                         test_mode,
++    input  logic                         check_rest,
      input  logic                         core_phase,
  
      // Descriptors
-@@ -340,15 +341,16 @@ module frm_reader #(
+@@ -340,15 +341,15 @@ module frm_reader #(
      // Checks
      // -----------------------------------------------------------------------
  
 -    // The checks rest while the core reset is high, or still unknown at
 -    // power-up in a four-state simulation.
-+    // The checks rest while test_mode or the core reset is high, or still
-+    // unknown in a four-state simulation. Test mode holds the reset inactive,
-+    // so test_mode itself stops the checks while scan_clk clocks both trees.
++    // The checks rest while check_rest or the core reset is high, or either
++    // is still unknown in a four-state simulation.
  
      // Crossing loads only while clk_fab is high
 -    assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0) !xfer_load || clk_fab);
-+    assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) !xfer_load || clk_fab);
++    assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0) !xfer_load || clk_fab);
  
 -    assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0) !core_phase || clk_fab);
-+    assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) !core_phase || clk_fab);
++    assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0) !core_phase || clk_fab);
  
      // Prefetch queue bound
 -    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) kept + 3'(desc_push_count) <= 3'(PREFETCH));
-+    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0) kept + 3'(desc_push_count) <= 3'(PREFETCH));
++    assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0) kept + 3'(desc_push_count) <= 3'(PREFETCH));
  
  endmodule
 diff --git a/rtl/frm_stats.sv b/rtl/frm_stats.sv
-index f67dfd3..cd20e0b 100644
+index f67dfd3..ef4535f 100644
 --- a/rtl/frm_stats.sv
 +++ b/rtl/frm_stats.sv
-@@ -64,7 +64,7 @@ module frm_stats #(
+@@ -10,6 +10,7 @@ module frm_stats #(
+     input  logic        core_reset,
+     input  logic        core_phase,
+     input  logic        test_mode,
++    input  logic        check_rest,
+ 
+     input  logic [3:0]  dec_crc_errors,
+     input  logic [3:0]  dec_proto_errors,
+@@ -64,7 +65,7 @@ module frm_stats #(
      end
  
      xfer_fab_enable_in_phase :
 -        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0)
-+        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0)
++        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0)
                           !core_phase || clk_fab);
  
      // A captured request stays for two cycles; the second one is masked,
-@@ -259,7 +259,7 @@ module frm_stats #(
+@@ -259,7 +260,7 @@ module frm_stats #(
      end
  
      xfer_core_overflow_enable_in_phase :
 -        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0)
-+        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0)
++        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0)
                           !core_phase || clk_fab);
  
      // -----------------------------------------------------------------------
-@@ -397,11 +397,11 @@ module frm_stats #(
+@@ -397,11 +398,11 @@ module frm_stats #(
      end
  
      xfer_core_enable_in_phase :
 -        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0)
-+        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0)
++        assert property (@(negedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0)
                           !rdata_load || clk_fab);
  
      hop_valid_in_phase :
 -        assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
-+        assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0)
++        assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || check_rest !== 1'b0)
                           !hop_valid || core_phase);
  
      always_ff @(posedge clk_core) begin
 diff --git a/rtl/frm_top.sv b/rtl/frm_top.sv
-index c32e2ae..b1c6723 100644
+index c32e2ae..2052a36 100644
 --- a/rtl/frm_top.sv
 +++ b/rtl/frm_top.sv
-@@ -115,6 +115,7 @@ module frm_top #(
+@@ -81,6 +81,8 @@ module frm_top #(
+     logic core_reset_fab;
+     logic fab_reset_core;
+     logic core_phase;
++    logic core_check_rest;
++    logic fab_check_rest;
+ 
+     frm_reset_sync u_core_reset (
+         .clk       (core_clock),
+@@ -110,11 +112,23 @@ module frm_top #(
+         .reset     (fab_reset_core)
+     );
+ 
++    // A scan shift leaves state that means nothing until the resets act, and
++    // each synchronizer passes its pin on two edges of its domain's clock,
++    // which is scan_clk in test mode. The checks of each domain therefore
++    // rest while test_mode is high or the domain's reset pin is low, as well
++    // as while its synchronized reset is high, so that resets asserted before
++    // test_mode falls cover the exit from shift mode with any number of
++    // scan_clk edges in between. Only the checks read these two signals, and
++    // they are not synthesized.
++    assign core_check_rest = test_mode | ~rst_core_n;
++    assign fab_check_rest  = test_mode | ~rst_fab_n;
++
+     frm_phase u_phase (
+         .clk_core       (core_clock),
          .clk_fab        (fab_clock),
          .core_reset     (core_reset),
          .core_reset_fab (core_reset_fab),
-+        .test_mode      (test_mode),
++        .check_rest     (core_check_rest),
          .core_phase     (core_phase)
      );
  
-@@ -256,6 +257,7 @@ module frm_top #(
+@@ -256,6 +270,7 @@ module frm_top #(
      ) u_packer (
          .clk_core           (core_clock),
          .core_reset         (core_reset),
-+        .test_mode          (test_mode),
++        .check_rest         (core_check_rest),
          .core_phase         (core_phase),
          .cmp_count          (cmp_count),
          .cmp_data           (cmp_data),
-@@ -305,6 +307,7 @@ module frm_top #(
+@@ -305,6 +320,7 @@ module frm_top #(
          .clk_fab            (fab_clock),
          .core_reset         (core_reset),
          .fab_reset_core     (fab_reset_core),
-+        .test_mode          (test_mode),
++        .check_rest         (core_check_rest),
          .core_phase         (core_phase),
          .desc_push_count    (desc_push_count),
          .desc_push_data     (desc_push_data),
-@@ -397,6 +400,7 @@ module frm_top #(
+@@ -331,6 +347,7 @@ module frm_top #(
+         .fab_reset       (fab_reset),
+         .core_reset_fab  (core_reset_fab),
+         .test_mode       (test_mode),
++        .check_rest      (fab_check_rest),
+         .word_valid_core (word_valid_core),
+         .xfer_core_data  (xfer_core_data),
+         .xfer_core_valid (xfer_core_valid),
+@@ -371,6 +388,7 @@ module frm_top #(
+         .core_reset       (core_reset),
+         .core_phase       (core_phase),
+         .test_mode        (test_mode),
++        .check_rest       (core_check_rest),
+         .dec_crc_errors   (dec_crc_errors),
+         .dec_proto_errors (dec_proto_errors),
+         .dec_runt_drops   (dec_runt_drops),
+@@ -397,6 +415,7 @@ module frm_top #(
          .clk_fab          (fab_clock),
          .fab_reset        (fab_reset),
          .core_reset_fab   (core_reset_fab),
-+        .test_mode        (test_mode),
++        .check_rest       (fab_check_rest),
          .ahb_hsel         (ahb_hsel),
          .ahb_haddr        (ahb_haddr),
          .ahb_htrans       (ahb_htrans),
