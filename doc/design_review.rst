@@ -754,14 +754,22 @@ the findings.
        ``shift_after_traffic``). A run that starts from a set flag on a
        point-to-point bus is not made, since the condition rules it out.
    * - R4
-     - Leaving shift mode with the resets asserted after ``test_mode``
-       falls leaves about two cycles in which the RTL's checks run on scan
-       data before the synchronized resets rise.
+     - Leaving shift mode, a reset synchronizer passes its asserted pin
+       only on rising ``scan_clk`` edges until ``test_mode`` falls. With the
+       resets asserted after ``test_mode`` falls, or before it with fewer
+       than two such edges between, the RTL's checks run on the state that
+       the shift left for up to two functional edges, the edge of both
+       trees as ``test_mode`` falls with ``scan_clk`` high among them,
+       before the synchronized resets rise.
      - low
      - After shift mode both resets are asserted before ``test_mode`` falls
-       (section 7.3).
-     - Test ``shift_after_traffic``, which asserts both resets before
-       ``test_mode`` falls
+       (section 7.3), and the checks of each domain rest while its reset
+       pin is low as well as while ``test_mode`` or its synchronized reset
+       is high, so no number of ``scan_clk`` edges is needed between.
+     - Test ``shift_exit_edges`` (run ``xcheck``), 24 exits from traffic
+       with 0, 1 and 2 rising ``scan_clk`` edges between the resets and
+       ``test_mode`` falling, with ``scan_clk`` low or high as it falls,
+       and test ``shift_after_traffic``
    * - R5
      - A reset of the AHB-Lite bus alone during a counter read drives
        ``ahb_hready`` high, clears the pending flag while the slave waits

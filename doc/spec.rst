@@ -1838,7 +1838,8 @@ not allow: a packet that starts in the input cycle in which another
 packet overflows at its end was lost although it fitted, and an AHB-Lite
 transfer taken while both resets hold, or in its data phase as the fab
 reset takes effect, could end with OKAY. It also makes the
-RTL's assertions rest in scan shift mode. The interface specification,
+RTL's assertions rest in scan shift mode and, after it, until the resets
+act. The interface specification,
 sections 4, 7.3 and 14, gives the behaviour. The RTL and test changes are
 patches in ``eco/rev13/``, which make applies after those of revisions 1.1
 and 1.2. The level ``frm_dense_rev13`` lays the copy out afresh from its
@@ -1865,19 +1866,25 @@ slave               no reset clears the pending-transfer flag, and both
                     reset lasts, a pending transfer waits with or without a
                     core reset, and a started ERROR completes
 assertions          every concurrent assertion is disabled while
-                    ``test_mode`` is high, and the packer, its slices, the
-                    reader, the phase detector and the slave take
-                    ``test_mode`` for their checks alone
+                    ``test_mode`` is high, the reset pin of its domain is
+                    low or the domain's synchronized reset is high; the
+                    top forms ``core_check_rest`` and ``fab_check_rest``
+                    from ``test_mode`` and the pins, and the units take
+                    them for their checks alone
 ==================  =======================================================
 
 The packer's change moves only the selects of two multiplexers onto
 positions that are summed ahead of the decision (section 11.2, rule 4), so
 the write offset keeps its logic depth. The slave's flag has no reset, so
 at power-up the AHB-Lite bus in its own reset, with ``ahb_hready`` high and
-no transfer, clears it (interface specification, section 7.3). The
-synthesized netlist of the assertion change alone is that of the RTL
-before it, byte for byte. The copy synthesizes to 51,253 cells and 13,944
-flops.
+no transfer, clears it (interface specification, section 7.3). A reset
+synchronizer passes its pin on rising edges of its domain's clock, which is
+``scan_clk`` in shift mode, so the pins, not the synchronized resets, stop
+the checks once both resets are asserted before ``test_mode`` falls, with
+any number of ``scan_clk`` edges in between (interface specification,
+section 7.3). The synthesized netlist of the assertion change alone is
+that of the RTL before it, byte for byte (run ``rest1``). The copy
+synthesizes to 51,253 cells and 13,944 flops.
 
 18.2 Layout and timing
 ----------------------
