@@ -51,7 +51,8 @@ signoff-early: place
 # 1.1; the layouts of release 1.0, the dense derivative and revision 1.3 on
 # its floorplan through placement, with the early sign-off of revision 1.1
 # on its synthesized netlist; and the grade's, followed by revision 1.3's
-# model, function checks with coverage and mutants, and reset simulation.
+# model, function checks with coverage and mutants, reset simulation and
+# drain of unaligned packets with its bad case.
 # Each lane keeps to its own sources and build folders, and the patched
 # copies are made before any starts.
 CI_FUNCTION_STEPS = model-test \
@@ -95,7 +96,9 @@ CI_GRADE_STEPS    = $(GRADE_NAME)-function \
                     $(GRADE_NAME)-phase-copies-bad \
                     $(REVISION_NAME)-model-test \
                     $(REVISION_NAME)-function \
-                    $(REVISION_NAME)-reset-xcheck
+                    $(REVISION_NAME)-reset-xcheck \
+                    $(REVISION_NAME)-drain-lengths \
+                    $(REVISION_NAME)-drain-lengths-bad
 
 .PHONY: test test-function test-layout test-grade
 test: $(ECO_SRC)/design.json $(GRADE_SRC)/design.json $(DENSE_SRC)/design.json $(REVISION_SRC)/design.json

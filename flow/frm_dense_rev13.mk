@@ -35,3 +35,15 @@ endif
 
 # The survivor property checks on the copy's sources
 REVISION_PROOFS    = $(addprefix $(REVISION_NAME)-,slice-proof mutant-proof)
+
+# The drain of unaligned packets and its bad case, which only the revision
+# 1.3 testbench runs, among the level's own checks
+ifeq ($(DENSE_NAME),$(REVISION_NAME))
+
+DENSE_CHECK_STEPS += $(REVISION_NAME)-drain-lengths $(REVISION_NAME)-drain-lengths-bad
+
+.PHONY: $(REVISION_NAME)-drain-lengths $(REVISION_NAME)-drain-lengths-bad
+$(REVISION_NAME)-drain-lengths $(REVISION_NAME)-drain-lengths-bad: $(REVISION_NAME)-%: $(DENSE_SRC)/design.json
+	$(DENSE_CHECK_MAKE) $*
+
+endif

@@ -276,15 +276,15 @@ XCHECK_MODELS   ?= $(dir $(RTL_FILE_LIST))sim_files.f
 XCHECK_BENCH    ?= $(patsubst %rtl/,%tb/,$(dir $(RTL_FILE_LIST)))frm_tb.f
 XCHECK_ARGS     ?=
 
-# The RTL and the testbench's xcheck run in the four-state simulator:
-# folder and RTL edit. The bench fails on any unknown control output from
-# the end of reset.
+# The RTL and a run of the testbench in the four-state simulator: folder,
+# RTL edit and test, xcheck where none is given. The xcheck run fails on
+# any unknown control output from the end of reset.
 define xcheck_simulation
 	@mkdir -p $(1)/rtl
 	rm -f $(1)/simulation.log $(1)/simulation.status
 	for file in $(RTL_SOURCES); do sed -e "" $(2) $$file > $(1)/rtl/$$(basename $$file); done
 	{ grep -v "^-f" $(XCHECK_MODELS); printf "$(abspath $(1))/rtl/%s\n" $(notdir $(RTL_SOURCES)); cat $(XCHECK_BENCH); } > $(1)/files.f
-	$(call sim_run,$(1)/files.f,frm_tb,+test=xcheck +seed=1 $(XCHECK_ARGS)) > $(1)/simulation.log 2>&1; \
+	$(call sim_run,$(1)/files.f,frm_tb,+test=$(or $(3),xcheck) +seed=1 $(XCHECK_ARGS)) > $(1)/simulation.log 2>&1; \
 	    echo $$? > $(1)/simulation.status; tail -3 $(1)/simulation.log
 endef
 
@@ -302,6 +302,33 @@ reset-xcheck-bad:
 	    || { echo "missed: the edit changed nothing"; exit 1; }
 	@grep -q "BENCH FAIL.*unknown" $(XCHECK_DIR)/bad/simulation.log || { echo "missed: no unknown output reported"; exit 1; }
 	@echo "bad reset case failed as expected"
+
+# ---------------------------------------------------------------------------
+# Drain of unaligned packets
+# ---------------------------------------------------------------------------
+
+DRAIN_DIR       ?= $(BUILD_DIR)/verify/drain
+DRAIN_CUT        = $(VERIFY_CASES)/drain_bad/fetch_room.sed
+
+# The drain_lengths run of the revision 1.3 testbench, whose full buffers
+# of packets not aligned to words must drain at 16 segments in every
+# ready cycle
+.PHONY: drain-lengths drain-lengths-bad
+drain-lengths:
+	$(call xcheck_simulation,$(DRAIN_DIR)/rtl,,drain_lengths)
+	@[ "$$(cat $(DRAIN_DIR)/rtl/simulation.status)" = 0 ] && tail -1 $(DRAIN_DIR)/rtl/simulation.log | grep -q "^BENCH PASS" \
+	    && ! grep -q "BENCH FAIL" $(DRAIN_DIR)/rtl/simulation.log
+
+# The descriptor fetch of the copy waits for one more place of prefetch
+# room than it needs, and the run must find ready cycles that take fewer
+# than 16 segments.
+drain-lengths-bad:
+	$(call xcheck_simulation,$(DRAIN_DIR)/bad,-f $(DRAIN_CUT),drain_lengths)
+	@! cmp -s $(DRAIN_DIR)/bad/rtl/frm_packer.sv $(filter %/frm_packer.sv,$(RTL_SOURCES)) \
+	    || { echo "missed: the edit changed nothing"; exit 1; }
+	@grep -q "BENCH FAIL.*ready cycles took fewer than 16 segments" $(DRAIN_DIR)/bad/simulation.log \
+	    || { echo "missed: no short ready cycle reported"; exit 1; }
+	@echo "bad drain case failed as expected"
 
 # ---------------------------------------------------------------------------
 # Packer slice proof
