@@ -143,7 +143,7 @@ A second reading of the plan gave the cases below.
 3. Bench review
 ===============
 
-A mutant that survived sign-off showed the weakness of the testbench below.
+The testbench has the weaknesses below, each shown by a fault that passed its runs.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +164,21 @@ A mutant that survived sign-off showed the weakness of the testbench below.
        ``COMMIT_LATENCY`` against the prediction.
      - ``mixed`` (352 commit timing cases, each end segment and EOP phase,
        with and without reads); every run's ``COMMIT_LATENCY`` check
+   * - B2
+     - A descriptor fetch that waits for one more place of prefetch room
+       than a pair needs (``frm_packer.sv``, line 456, ``>`` for ``>=``)
+       passes every run of the testbenches of releases 1.0 to 1.4. The
+       full buffers that they drain hold 64-byte packets, two to a word,
+       so no word needs a third prefetched descriptor.
+     - medium
+     - The testbench of revision 1.3 drains full buffers of packets of 65
+       to 200 bytes and of random lengths with ``fab_ready`` high, and
+       every ready cycle must take 16 segments (specification, section
+       18.3). The testbenches of releases 1.0 to 1.4 are locked and keep
+       the gap.
+     - ``drain_lengths`` (run ``ready`` of revision 1.3), which fails on
+       the fault with 51 to 52 short cycles at 65, 68 and 72 bytes; ``make
+       frm_dense_rev13-drain-lengths-bad`` (run ``drain1``)
 
 The mutants below survive the testbench. Each is proved by a property check
 to change no output from a zero start, so no test through the ports can
@@ -215,7 +230,9 @@ testbench runs on the RTL and on the final netlist, and the hold report by
 class at SS, TT and FF in both modes. The buffer and sequence models ran
 to completion in ``make model`` in the same run. No finding is open.
 In run ``signoff4`` every covering test passed again, with the property
-checks of section 3 and their bad cases in ``make signoff``.
+checks of section 3 and their bad cases in ``make signoff``. The covering
+test of B2 runs on revision 1.3 alone and passed in its sign-off in run
+``drain1``, with its bad case.
 
 5. Review of revision 1.1
 =========================

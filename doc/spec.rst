@@ -1934,6 +1934,20 @@ other draw, so the row of the sign-off command in ``signoff/pending``
 stands for this level too, and the survivor proofs pass on its copy. The
 derivative's own checks pass on the level's layout with their bad cases.
 CI runs the copy's model test, the function checks with coverage and
-mutants, the reset simulation, placement with its floorplan and spare
-checks, equivalence and the early sign-off. ``make signoff`` signs off the
-level after the derivative.
+mutants, the reset simulation, the drain of unaligned packets with its bad
+case, placement with its floorplan and spare checks, equivalence and the
+early sign-off. ``make signoff`` signs off the level after the derivative.
+
+The testbench of revision 1.3 judges the drain rate of section 4.5 on
+packets that are not aligned to words (test ``drain_lengths``, in the run
+with ``ready``). It fills the buffer to 3,840 segments with packets of 65,
+68, 72, 73, 80, 100, 136 and 200 bytes in turn and then of random lengths
+from 64 to 136 bytes, and every ready cycle of each drain must take 16
+segments until the last two packets. At nine segments a packet most words
+hold the ends of two packets and the start of a third, which a read slot
+takes whole only with three descriptors prefetched. The full buffers of
+the other tests hold 64-byte packets, two to a word. ``make
+frm_dense_rev13-drain-lengths`` runs the test in the four-state simulator,
+and its bad case, a descriptor fetch that waits for one more place of
+prefetch room than a pair needs, must report short ready cycles. The
+locked testbenches of releases 1.0 to 1.4 have no such test.
