@@ -102,7 +102,21 @@ SIGNOFF FAIL on the mutant item alone, 29 passed, with the record 19 of 19
 (44 min), as in run ``rest1``. An excerpt is in
 ``runs/drain1_signoff.txt``.
 
-5. Not shown
+5. CI
+=====
+
+CI passed from a clean clone of commit ``840aa00`` with an empty
+environment and home in 2,225 s alone on the machine, 17 min over the aim
+of 20. The grade lane set the time, with revision 1.3's function checks at
+1,497 s against 910 s in run ``ci18``. Of their bench item (1,094 s) the
+build of the sign-off bench's simulation took 818 s and the twelve runs
+267 s, ``ready,drain_lengths`` among the first to end. This machine builds
+that simulation more slowly than the earlier one: the same bench item took
+2,365 s in the sign-off of section 4 against 1,396 s in run ``rest1``, and
+the function checks of revision 1.1, which this change does not touch,
+took 901 s.
+
+6. Not shown
 ============
 
 * The testbenches of releases 1.0 to 1.4 are locked and have no

@@ -55,3 +55,4 @@ ci17,e2777d1,ci,8,,,,,,,,,,"CI from a clean clone with empty environment and hom
 rest1,1c251ec,signoff,8,65342,13944,10195,67.0,19.0,0,8.8,3,0,"revision 1.3 checks rest while the reset pin of their domain is low; synthesized netlist byte-identical to rel15 (SHA-256 285f16b3...), no layout stage ran; make signoff-frm_dense_rev13 open on mutants alone, 28 passed, survivors 3, 9, 12, 23, 26, own checks 18 of 18, survivor proofs 5 of 5; --release fails on mutants alone, 29 passed, record 19 of 19; shift_exit_edges stops the bench run on the earlier checks at its 7th exit and passes after"
 ci18,d5d14c8,ci,8,,,,,,,,,,"CI from a clean clone with empty environment and home, alone: 1,307 s, 2 min over the 20-minute aim; revision 1.3 function checks with coverage and mutants 910 s in the grade lane, shift_exit_edges included"
 drain1,25bcec7,signoff,8,65342,13944,10195,67.0,19.0,0,8.8,3,0,"revision 1.3 test drain_lengths (run ready): full buffers of packets not aligned to words drain at 16 segments in every ready cycle; fails on a descriptor fetch waiting for one more place of prefetch room (51 to 52 short cycles at 65, 68 and 72 bytes), with its bad case in CI; layout rebuilt on a new machine with the GDS digest of rel15; make signoff-frm_dense_rev13 open on mutants alone, 28 passed, survivors 3, 9, 12, 23, 26, own checks 20 of 20, survivor proofs 5 of 5; --release fails on mutants alone, 29 passed, record 19 of 19"
+ci19,840aa00,ci,8,,,,,,,,,,"CI from a clean clone with empty environment and home, alone on a new machine: 2,225 s, 17 min over the 20-minute aim; grade lane with revision 1.3 function checks 1,497 s, of whose bench item 818 s the build of the simulation and 267 s the twelve runs, drain_lengths included; revision 1.1 function checks 901 s"
